@@ -80,6 +80,7 @@ module erg_egress #(
       logic  main_first;
       logic  main_last;
       logic  main_free;
+      logic  main_fill;
       logic  main_load;
       logic  skid_load;
       logic  main_clk;
@@ -128,7 +129,8 @@ module erg_egress #(
       // port register with skid
       assign take = offer_valid && !skid_valid;
       assign main_free = !main_valid || eg_ready[port];
-      assign main_load = main_free && (skid_valid || take);
+      assign main_fill = skid_valid || take;
+      assign main_load = main_free && main_fill;
       assign skid_load = take && !main_free;
 
       always_ff @(posedge clk) begin
@@ -141,15 +143,19 @@ module erg_egress #(
         end
       end
 
+      // The gates open on pending data alone, and the ready selects the data at the flops, so
+      // that eg*_ready reaches only flops and never a gate's enable.
       erg_clock_gate u_main_gate (
         .clk         (clk),
-        .enable      (main_load),
+        .enable      (main_fill),
         .test_enable (scan_en),
         .gated_clk   (main_clk)
       );
 
       always_ff @(posedge main_clk) begin
-        main <= skid_valid ? skid : offer;
+        if (main_free) begin
+          main <= skid_valid ? skid : offer;
+        end
       end
 
       // framing bits are reset so that they are known while the port is idle
@@ -163,9 +169,10 @@ module erg_egress #(
         end
       end
 
+      // an empty skid may load whenever a beat is taken
       erg_clock_gate u_skid_gate (
         .clk         (clk),
-        .enable      (skid_load),
+        .enable      (take),
         .test_enable (scan_en),
         .gated_clk   (skid_clk)
       );
@@ -181,8 +188,9 @@ module erg_egress #(
         finish_pulse <= main_valid && eg_ready[port] && main_last;
       end
 
+      // the tag is sampled on every valid cycle, so that no gate is enabled by the ready
       always_ff @(posedge clk) begin
-        if (main_valid && eg_ready[port]) begin
+        if (main_valid) begin
           done_tag <= main.tag;
         end
       end
