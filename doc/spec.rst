@@ -216,7 +216,9 @@ The two clocks are asynchronous. Setup uncertainty is 25 ps and hold uncertainty
 
 The only clock-domain crossing is the register port. Its request is a four-phase handshake, with address, write flag and data held stable in ``clk_reg`` and qualified by the synchronized request in ``clk_core``. The read data and the done bit are held stable in ``clk_core`` and qualified by the synchronized acknowledge in ``clk_reg``. Resets cross only through their synchronizers.
 
-Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``erg_clock_gate`` on the wide data groups (event slots, lane queues, tracking entries, lost record), with its test enable on ``scan_en``, and synthesis infers the same cell on every other register group with an enable. The feed stages are not gated because they load every cycle. Scan is full scan with 16 chains, each within one clock domain, stitched by placement after scan flops replace plain flops. The kit's ``SDFHx1`` has only QN, so the chains invert.
+Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``erg_clock_gate`` on the wide data groups (event slots, lane queues, tracking entries, lost record), with its test enable on ``scan_en``, and synthesis infers the same cell on every other register group with an enable. The feed stages are not gated because they load every cycle. The egress port registers open their gates on pending data alone and take ``eg*_ready`` at a mux ahead of the flops, so that the ready reaches only flops and no gate's enable.
+
+A register group behind one gate holds up to 273 flops spread over its unit, and a tree under such a gate clocks the gate several hundred picoseconds ahead of its flops, which every enable path loses. After placement each gate is therefore cloned by location, so that one copy serves at most 20 flops that lie together and is placed among them. The clones share the enable and test enable of the gate in the netlist. Scan is full scan with 16 chains, each within one clock domain, stitched by placement after scan flops replace plain flops. The kit's ``SDFHx1`` has only QN, so the chains invert.
 
 Floorplan
 ---------

@@ -2,7 +2,7 @@ source flow/platform.tcl
 source flow/settings.tcl
 set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 
-read_db $out/place/scan.odb
+read_db $out/place/gates.odb
 read_sdc constraints/erg_func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}

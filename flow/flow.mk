@@ -51,7 +51,8 @@ $(eval $(call openroad_stage,pdn,$(FLOW)/floorplan/pins.odb,,$(FLOW)/floorplan/p
 $(eval $(call openroad_stage,place,$(FLOW)/floorplan/pdn.odb,constraints/erg_func.sdc constraints/erg_common.sdc,$(FLOW)/place/global.odb))
 $(eval $(call openroad_stage,spares,$(FLOW)/place/global.odb,,$(FLOW)/place/spares.odb))
 $(eval $(call openroad_stage,scan,$(FLOW)/place/spares.odb,,$(FLOW)/place/scan.odb))
-$(eval $(call openroad_stage,detail,$(FLOW)/place/scan.odb,constraints/erg_func.sdc constraints/erg_common.sdc,$(FLOW)/place/placed.odb))
+$(eval $(call openroad_stage,gates,$(FLOW)/place/scan.odb,,$(FLOW)/place/gates.odb))
+$(eval $(call openroad_stage,detail,$(FLOW)/place/gates.odb,constraints/erg_func.sdc constraints/erg_common.sdc,$(FLOW)/place/placed.odb))
 
 # clock tree with setup and hold repair, then global route
 $(eval $(call openroad_stage,cts,$(FLOW)/place/placed.odb,constraints/erg_func.sdc constraints/erg_common.sdc,$(FLOW)/cts/cts.odb))

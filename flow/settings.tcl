@@ -17,6 +17,9 @@ set feed_channel 19.44
 # rows and taps
 set tap_distance 25
 
+# clock tree
+set gate_group 20
+
 # routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}

@@ -1,0 +1,79 @@
+source flow/platform.tcl
+source flow/settings.tcl
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
+
+read_db $out/place/scan.odb
+set block [ord::get_db_block]
+
+# Each RTL clock gate serves a whole register group of up to 273 flops spread over a unit. The
+# tree under such a gate clocked the gate 360 ps ahead of its own flops, and every enable path
+# lost that. Each gate is therefore cloned by placement, so that one copy serves at most
+# $gate_group flops that lie together, and the copy is placed among them.
+proc split_by_place {sinks limit} {
+  set count [llength $sinks]
+  if {$count <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set first [expr {round($count * double($groups / 2) / $groups)}]
+  return [concat [split_by_place [lrange $sorted 0 $first-1] $limit] \
+    [split_by_place [lrange $sorted $first end] $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && ![string match spare_* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+
+set report [open $out/reports/gate_clones.txt w]
+set clones 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set groups [split_by_place $sinks $gate_group]
+  set index 0
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  puts $report [format "%s %d flops in %d groups" [$gate getName] [llength $sinks] [llength $groups]]
+}
+close $report
+puts "clock gates: [llength $gates] in the netlist, $clones clones"
+
+source flow/supplies.tcl
+write_db $out/place/gates.odb
