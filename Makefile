@@ -51,6 +51,7 @@ include model/model.mk
 include flow/flow.mk
 include signoff/signoff.mk
 include signoff/own.mk
+include signoff/scan.mk
 
 clean:
 	rm -rf $(BUILD)/*

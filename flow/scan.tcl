@@ -137,6 +137,17 @@ proc port_net {name} {
     return $net
   }
   $bterm disconnect
+
+  # the RTL ties every scan output to one tie cell, which goes once its last port has left
+  if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength [lsearch -all -inline -not [lmap inst $drivers {[$inst getMaster] getName}] TIELO*]] == 0} {
+      foreach inst $drivers {
+        odb::dbInst_destroy $inst
+      }
+      odb::dbNet_destroy $net
+    }
+  }
   set net [odb::dbNet_create $block [string map {[ _ ] {}} $name]]
   $bterm connect $net
   return $net
