@@ -929,11 +929,15 @@ module erg_tb;
   int          reg_request_edges = 0;
 
   // The block samples the request fields by the second edge after reg_req rises, so they change from
-  // there on. A request raised within two cycles of a port reset keeps them until reg_ack. They are
-  // changed here and not in reg_access, whose late changes reached the capture register an edge late
-  // in the sign-off netlist simulation.
+  // there on. A request raised within two cycles of a port reset keeps them until reg_ack. Every
+  // register-port input changes on a falling edge of clk_reg, half a cycle from the edges that
+  // sample it, because a change on the sampling edge itself was taken an edge late in the
+  // sign-off netlist simulation.
   always @(posedge clk_reg) begin
     reg_request_edges = reg_req ? reg_request_edges + 1 : 0;
+  end
+
+  always @(negedge clk_reg) begin
     if (reg_settled && reg_request_edges >= 2 && !reg_ack) begin
       reg_write <= 1'($urandom());
       reg_addr <= 8'($urandom());
@@ -1109,6 +1113,7 @@ module erg_tb;
       while (reg_busy) @(posedge clk_reg);
       reg_busy = 1'b1;
       do @(posedge clk_reg); while (!rst_reg_n);
+      @(negedge clk_reg);
       reg_write <= write;
       reg_addr <= addr;
       reg_wdata <= wdata;
@@ -1143,6 +1148,7 @@ module erg_tb;
         rdata_value = rdata;
       end
 
+      @(negedge clk_reg);
       reg_req <= 1'b0;
       reg_write <= 1'($urandom());
       reg_addr <= 8'($urandom());
