@@ -218,7 +218,9 @@ The only clock-domain crossing is the register port. Its request is a four-phase
 
 Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``erg_clock_gate`` on the wide data groups (event slots, lane queues, tracking entries, lost record), with its test enable on ``scan_en``, and synthesis infers the same cell on every other register group with an enable. The feed stages are not gated because they load every cycle. The egress port registers open their gates on pending data alone and take ``eg*_ready`` at a mux ahead of the flops, so that the ready reaches only flops and no gate's enable.
 
-A register group behind one gate holds up to 273 flops spread over its unit, and a tree under such a gate clocks the gate several hundred picoseconds ahead of its flops, which every enable path loses. After placement each gate is therefore cloned by location, so that one copy serves at most 20 flops that lie together and is placed among them. The clones share the enable and test enable of the gate in the netlist. Scan is full scan with 16 chains, each within one clock domain, stitched by placement after scan flops replace plain flops. The kit's ``SDFHx1`` has only QN, so the chains invert.
+A register group behind one gate holds up to 273 flops spread over its unit, and a tree under such a gate clocks the gate several hundred picoseconds ahead of its flops, which every enable path loses. After placement each gate is therefore cloned by location, so that one copy serves at most 20 flops that lie together and is placed among them. The clones share the enable and test enable of the gate in the netlist. Before the clock tree every copy is sized to ``ICGx4_ASAP7_75t_R``, which drives its flops without buffers, and the tree is built for the two clock ports' nets only. Each gate then sits one cell delay, about 60 ps at SS, ahead of its flops, and the ungated flops sit at the level of the gated ones.
+
+The ten SRAM clock pins are taken off the tree while it is built, because the tree builder would give the macros a subtree of their own. Each pin is then driven by a buffer of its own beside the macro, fed from the input of the leaf buffer of the nearest ungated register, so that the SRAMs are clocked at the registers' level and the long wire to the macro pin does not load that leaf. Scan is full scan with 16 chains, each within one clock domain, stitched by placement after scan flops replace plain flops. The kit's ``SDFHx1`` has only QN, so the chains invert.
 
 Floorplan
 ---------

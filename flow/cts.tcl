@@ -9,6 +9,7 @@ source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # The platform estimates clock wires at 51 ohm/um, but the tree is routed on M4 to M7 and M5 has
 # 19 ohm/um, so the tree is built and timed with the resistance and capacitance of M5.
@@ -52,12 +53,24 @@ foreach iterm [[$block findNet clk_core] getITerms] {
   }
 }
 
+# clock gates drive their flops directly
+# With a tree under each gate, the builder clocked the gates 140 to 290 ps ahead of their flops
+# and delayed the ungated flops by 130 ps to match, and the enable paths lost both. Each gate copy
+# serves at most 20 flops lying together, so at ICGx4 it drives them alone, and the tree is built
+# for the two clock ports' nets only. The gates then sit about 60 ps ahead of their flops.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && ![string match spare_* [$inst getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # tree for both clocks
 # A tree of the platform's BUFx4 put the registers 900 ps from the port and the large clock gates
 # 535 ps ahead of their own registers, which every enable path lost. BUFx12f shortens both.
 set clock_buffers {BUFx12f_ASAP7_75t_R}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -clk_nets {clk_core clk_reg}
 report_cts -out_file $out/reports/cts_builder.txt
 
 # SRAM clock pins on the nearest ungated leaf
@@ -77,10 +90,28 @@ foreach pin $sram_pins {
     }
   }
   set leaf [[$best findITerm CLK] getNet]
-  $pin connect $leaf
-  puts $hang [format "%s %s beside %s, %.1f um" [[$pin getInst] getName] [$leaf getName] [$best getName] [expr {$best_distance / 1000.0}]]
+
+  # A buffer of its own beside the macro, driven from the leaf buffer's input, keeps the long
+  # wire to the macro pin off the leaf's flops, whose clock slew it raised to 112 ps.
+  set leaf_driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set name [[$pin getInst] getName]
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] clkbuf_macro_[string map {. _ [ _ ] _} $name]]
+  set feed [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
+  set macro_net [odb::dbNet_create $block [$buffer getName]_net]
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts $hang [format "%s from %s beside %s, %.1f um" $name [$feed getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 close $hang
+source flow/supplies.tcl
 
 join_feed_regions $block
 detailed_placement

@@ -26,6 +26,52 @@ proc split_by_place {sinks limit} {
     [split_by_place [lrange $sorted $first end] $limit]]
 }
 
+proc centre {group} {
+  set xs [lmap sink $group {lindex $sink 1}]
+  set ys [lmap sink $group {lindex $sink 2}]
+  return [list [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]]
+}
+
+# Bisection by count alone left groups that straddle a gap, such as a lane's tag and data bits
+# 100 um apart. Its groups only seed a clustering by distance, in which each flop goes to the
+# nearest centre that still has room, and the centres then move to their groups.
+proc cluster_by_place {sinks limit} {
+  set count [llength $sinks]
+  if {$count <= $limit} {
+    return [list $sinks]
+  }
+  set seeds [split_by_place $sinks [expr {max(1, int(0.8 * $limit))}]]
+  set centres [lmap group $seeds {centre $group}]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set pairs {}
+    set index 0
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set slot 0
+      foreach point $centres {
+        lassign $point cx cy
+        lappend pairs [list [expr {abs($x - $cx) + abs($y - $cy)}] $index $slot]
+        incr slot
+      }
+      incr index
+    }
+    set room [lrepeat [llength $centres] $limit]
+    set taken [lrepeat $count 0]
+    set groups [lrepeat [llength $centres] {}]
+    foreach pair [lsort -integer -index 0 $pairs] {
+      lassign $pair distance index slot
+      if {[lindex $taken $index] || [lindex $room $slot] == 0} continue
+      lset taken $index 1
+      lset room $slot [expr {[lindex $room $slot] - 1}]
+      lset groups $slot [concat [lindex $groups $slot] [list [lindex $sinks $index]]]
+    }
+    set groups [lsearch -all -inline -not $groups {}]
+    set centres [lmap group $groups {centre $group}]
+  }
+  return $groups
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && ![string match spare_* [$inst getName]]} {
@@ -43,13 +89,10 @@ foreach gate $gates {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  set groups [split_by_place $sinks $gate_group]
+  set groups [cluster_by_place $sinks $gate_group]
   set index 0
   foreach group $groups {
-    set xs [lmap sink $group {lindex $sink 1}]
-    set ys [lmap sink $group {lindex $sink 2}]
-    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    lassign [centre $group] x y
     if {$index == 0} {
       set copy $gate
     } else {
@@ -70,7 +113,13 @@ foreach gate $gates {
     $copy setPlacementStatus PLACED
     incr index
   }
-  puts $report [format "%s %d flops in %d groups" [$gate getName] [llength $sinks] [llength $groups]]
+  set spread 0
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  }
+  puts $report [format "%s %d flops in %d groups, widest %.1f um" [$gate getName] [llength $sinks] [llength $groups] [expr {$spread / 1000.0}]]
 }
 close $report
 puts "clock gates: [llength $gates] in the netlist, $clones clones"

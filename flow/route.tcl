@@ -10,6 +10,21 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# supplies of the spare cells
+# global_connect skips dont_touch instances, so the combinational spares were left without
+# supplies. Their hold is lifted while they are connected.
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+source flow/supplies.tcl
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+
 # the platform's capacity reduction on every signal layer
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 

@@ -9,3 +9,4 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,placed_cells,note
 008,clock_tree,87dd403,clock tree with setup and hold repair,-147.1,-7538,-129.2 at SS; -71.1 at FF,not routed,not run,22452,90920,BUFx12f tree; SRAM clocks on register leaves; clock-gate enables and spare-flop scan inputs fail
 009,global_route,87dd403,global route,-171.4,-15120,-177.7 at SS; -114.8 at FF,0,not run,22452,90920,7 GCells over at iteration 5 and none at the end; 27% usage; a route of an earlier run of the same tree stage differed in hold by up to 27 ps
 020,lane_count,2fe36d5,synthesis,,,,,,9714,68083 synthesized,LANES 3/4/5 give 58457/68083/76667 cells; LANES stays 4
+010,clock_gate_clones,8f735c3,global route,-120.9,-38414,-40.4 at SS; -25.8 at FF,0,not run,21916,84434,gates cloned to 20 flops and driving them at ICGx4; tree for the port nets only; groups split by count straddled gaps (188.6 ps clock slew)
