@@ -20,6 +20,8 @@ import tempfile
 # held within one point of the target.
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
+ASPECT_RATIO = 1.6
+CORE_MARGIN_UM = 2.16
 SLVT_SHARE = 0.28
 SPARE_SHARE = 0.02
 SPARE_REACH = 25.0
@@ -172,6 +174,15 @@ def check_utilization(summary, stage, result):
     low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
     result.expect(low <= utilization <= high, "utilization",
                   f"{detail}, target {100 * UTILIZATION:.0f}% within one point")
+
+    # the outline at which this database would fill its core to the target, tall north to south
+    needed = (area["cells"] + area["macros"]) / UTILIZATION
+    width = (needed / ASPECT_RATIO) ** 0.5
+    height = width * ASPECT_RATIO
+    result.lines.append(
+        f"note  outline at {100 * UTILIZATION:.0f}%: core {width:.1f} x {height:.1f} um, "
+        f"die {width + 2 * CORE_MARGIN_UM:.1f} x {height + 2 * CORE_MARGIN_UM:.1f} um "
+        f"({(width + 2 * CORE_MARGIN_UM) * (height + 2 * CORE_MARGIN_UM):.0f} um2)")
 
 
 def check_flavours(summary, result):

@@ -2,19 +2,30 @@ include = "signoff/erg.limits.toml"
 design = "design.json"
 patience = 4
 
-[files]
+# build products, each replaceable by -D
+[vars]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+[files]
+synth = "$synth"
+odb = "$odb"
+gds = "$gds"
+
+# modes
 [[mode]]
 name = "func"
 sdc = ["constraints/erg_func.sdc"]
 
+# Shift is timed at SS and FF only, since both clocks run at 10 ns there. The tree and its
+# typical clock slew are the same as in func.
 [[mode]]
 name = "shift"
 sdc = ["constraints/erg_shift.sdc"]
+corners = ["SS", "FF"]
 
+# SRAM models with plain writes
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
@@ -27,13 +38,62 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops and the chains are stitched after global placement"
 
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_reg"]
+to = ["u_reg_port.u_request_sync.stage1_reg"]
+reason = "four-phase request from clk_reg, two flops in clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.core_done_reg"]
+to = ["u_reg_port.u_done_sync.stage1_reg"]
+reason = "done bit from clk_core, two flops in clk_reg, which raise the acknowledge"
+
+# register port data
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_write_reg", "u_reg_port.core_addr[*]_reg", "u_reg_port.core_wdata[*]_reg"]
+to = ["u_ctrl.access_write_reg", "u_ctrl.access_addr[*]_reg", "u_ctrl.access_wdata[*]_reg"]
+reason = "write flag, address and write data are loaded a clk_reg cycle before the request rises and held until the next access, and clk_core captures them behind a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.core_rdata[*]_reg"]
+to = ["u_reg_port.reg_rdata[*]_reg"]
+reason = "read data is loaded with the done bit and held until the request falls, and clk_reg loads it on the synchronized done bit"
+
+# resets
+# Both entries are for func alone. In shift every first stage takes its scan input, and the
+# crossing search skips that mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.u_sync.stage1_reg"]
+modes = ["func"]
+reason = "asserted asynchronously at the port and synchronized by erg_reset_sync in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.u_sync.stage1_reg"]
+modes = ["func"]
+reason = "asserted asynchronously at the port and synchronized by erg_reset_sync in clk_reg"
+
+# workload power and static drop
+# Power is taken at TT because the rail budget is a share of the 0.7 V supply. No feed points are
+# given, because the chip grid above feeds the block over every one of its M9 pins.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+mode = "func"
+corner = "TT"
