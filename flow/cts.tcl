@@ -100,7 +100,7 @@ foreach pin $sram_pins {
     }
   }
   set name [[$pin getInst] getName]
-  set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] clkbuf_macro_[string map {. _ [ _ ] _} $name]]
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] clkbuf_macro_[string map {\\ {} . _ [ _ ] _} $name]]
   set feed [[$leaf_driver findITerm A] getNet]
   [$buffer findITerm A] connect $feed
   set macro_net [odb::dbNet_create $block [$buffer getName]_net]
