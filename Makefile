@@ -5,7 +5,7 @@ BUILD ?= build
 THREADS ?= 8
 export TMPDIR := /tmp
 
-.PHONY: all test ci check-cases model model-test signoff clean
+.PHONY: all test ci check-cases model model-test clean
 
 all: test
 
@@ -49,6 +49,7 @@ model-test:
 include tb/tb.mk
 include model/model.mk
 include flow/flow.mk
+include flow/final.mk
 include signoff/signoff.mk
 include signoff/own.mk
 include signoff/scan.mk

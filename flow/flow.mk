@@ -71,7 +71,8 @@ floorplan-check: $(FLOW)/place/global.odb
 	python3 scripts/check_floorplan.py --global-placement $<
 
 # static drop of the grid on the placed design, default activity, typical corner
-ir-estimate: $(FLOW)/place/placed.odb
+IR_ESTIMATE_DB ?= $(FLOW)/place/placed.odb
+ir-estimate: $(IR_ESTIMATE_DB)
 	IR_DB=$< $(OPENROAD) flow/ir.tcl > $(FLOW)/ir.log 2>&1 || { tail -20 $(FLOW)/ir.log; exit 1; }
 	grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(FLOW)/ir.log
 

@@ -28,6 +28,8 @@ signoff:
 	$(MAKE) --no-print-directory own-checks DB=$(BUILD)/flow/final.odb STAGE=final || status=1; \
 	python3 scripts/check_floorplan.py $(BUILD)/flow/final.odb || status=1; \
 	$(MAKE) --no-print-directory reset-x-cut || status=1; \
+	$(MAKE) --no-print-directory reset-x NETLIST=$(BUILD)/flow/final.v RESET_X_DIR=$(BUILD)/own/reset_x_final || status=1; \
+	$(MAKE) --no-print-directory ir-estimate IR_ESTIMATE_DB=$(BUILD)/flow/final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory scan-shift-cut || status=1; \
 	$(MAKE) --no-print-directory gds-cut || status=1; \

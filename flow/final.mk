@@ -1,0 +1,69 @@
+# detailed route, ECO, final database, GDS and hand-off views
+
+FLOW_SDC := constraints/erg_func.sdc constraints/erg_common.sdc
+KIT := $(FLOW_HOME)/platforms/asap7
+VIEW_CORNERS := SS FF
+
+.PHONY: droute eco final gds layout views gds-cut
+
+droute: $(FLOW)/route/routed.odb
+	@cat $(FLOW)/reports/droute_timing.txt
+eco: $(FLOW)/route/eco.odb
+	@cat $(FLOW)/reports/eco_timing.txt
+final: $(FLOW)/final.odb
+	@cat $(FLOW)/reports/final_timing.txt
+gds: $(FLOW)/final.gds
+layout: $(FLOW)/final.odb $(FLOW)/final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW)/views/erg_$(corner).lib) $(FLOW)/views/erg.lef \
+  $(FLOW)/views/erg.v $(FLOW)/views/erg.spef $(FLOW)/views/erg_func.sdc
+
+$(eval $(call openroad_stage,droute,$(FLOW)/route/groute.odb,$(FLOW_SDC),$(FLOW)/route/routed.odb))
+$(FLOW)/route/routed.spef: $(FLOW)/route/routed.odb
+	@test -f $@
+
+$(eval $(call openroad_stage,eco,$(FLOW)/route/routed.odb $(FLOW)/route/routed.spef,$(FLOW_SDC),$(FLOW)/route/eco.odb))
+
+# fill, netlists and extraction
+$(eval $(call openroad_stage,final,$(FLOW)/route/eco.odb,$(FLOW_SDC),$(FLOW)/final.odb))
+$(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final_pg.v $(FLOW)/final.spef: $(FLOW)/final.odb
+	@test -f $@
+
+# GDS from the final DEF and the cells' layouts
+# The kit ships no layout for the SRAMs, so they stay empty cells that the decks read as black boxes.
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram7_256x32 fakeram_256x128 fakeram_256x64,$(KIT)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_STREAM = $(PYTHON_EXE) flow/gds.py --def $(FLOW)/final.def --top erg --lyt $(KIT)/KLayout/asap7.lyt \
+  --lef $(GDS_LEFS) --black-box 'fakeram.*'
+
+$(STAMPS)/gds.sum: $(FLOW)/final.def flow/gds.py FORCE
+	$(call stamp,)
+$(FLOW)/final.gds: $(STAMPS)/gds.sum
+	$(GDS_STREAM) --gds $(GDS_CELLS) --out $@ > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; exit 1; }
+	@tail -1 $(FLOW)/gds.log
+
+# bad input: without the SLVT layouts the stream must stop on a cell with no layout
+gds-cut: $(FLOW)/final.def
+	mkdir -p $(FLOW)/gds_cut
+	! $(GDS_STREAM) --gds $(filter-out %_SL_220121a.gds,$(GDS_CELLS)) --out $(FLOW)/gds_cut/final.gds > $(FLOW)/gds_cut/gds.log 2>&1
+	grep -q "ERROR: cell .*_ASAP7_75t_SL has no layout" $(FLOW)/gds_cut/gds.log
+	test ! -f $(FLOW)/gds_cut/final.gds
+
+# hand-off views, one openroad session for each corner
+$(STAMPS)/views.sum: $(FLOW)/final.odb $(FLOW)/final.spef flow/views.tcl $(KIT_SCRIPTS) $(FLOW_SDC) FORCE
+	$(call stamp,)
+$(FLOW)/views/erg_%.lib: $(STAMPS)/views.sum
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(FLOW)/views_$*.log 2>&1 || { tail -20 $(FLOW)/views_$*.log; exit 1; }
+$(FLOW)/views/erg.lef: $(FLOW)/views/erg_SS.lib
+	@test -f $@
+$(FLOW)/views/erg.v: $(FLOW)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(FLOW)/views/erg.spef: $(FLOW)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(FLOW)/views/erg_func.sdc: constraints/erg_func.sdc constraints/erg_common.sdc constraints/erg_shift.sdc
+	@mkdir -p $(@D)
+	cp $^ $(@D)/

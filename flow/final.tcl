@@ -1,0 +1,51 @@
+set flow_corners {SS FF}
+source flow/platform.tcl
+source flow/settings.tcl
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
+
+read_db $out/route/eco.odb
+set ::clock_tree_built 1
+read_sdc constraints/erg_func.sdc
+set reports $out/reports
+
+# fill every row
+# Plain fillers only, in every Vt so that each gap takes its neighbours' implant. Decap cells placed
+# after routing can break spacing to the router's wires.
+set filler_masters {}
+foreach vt $vt_flavours {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $filler_masters
+check_placement -verbose
+source flow/supplies.tcl
+
+set antenna_violations [check_antennas -report_file $reports/final_antennas.txt]
+
+# database, DEF and netlists, ahead of extraction, which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -include_pwr_gnd $out/final_pg.v
+write_verilog -remove_cells [concat $filler_masters TAPCELL_ASAP7_75t_R] $out/final.v
+
+# extraction
+# The kit has one rule set, so one SPEF serves both corners and is read once for each.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $out/final.spef
+}
+
+# timing, each corner
+set summary [open $reports/final_timing.txt w]
+foreach scene [sta::scenes] {
+  foreach {check side} {setup max hold min} {
+    puts $summary [format "%s %s wns %.1f ps tns %.1f ps" $scene $check \
+      [expr {[sta::worst_slack_scene $scene $side] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+  }
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/final_setup_$scene.txt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/final_hold_$scene.txt
+}
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end > $reports/final_endpoints.txt
+puts $summary "antenna violations $antenna_violations"
+close $summary
