@@ -21,7 +21,8 @@ $(eval $(call openroad_stage,droute,$(FLOW)/route/groute.odb,$(FLOW_SDC),$(FLOW)
 $(FLOW)/route/routed.spef: $(FLOW)/route/routed.odb
 	@test -f $@
 
-$(eval $(call openroad_stage,eco,$(FLOW)/route/routed.odb $(FLOW)/route/routed.spef,$(FLOW_SDC),$(FLOW)/route/eco.odb))
+$(eval $(call openroad_stage,eco_plan,$(FLOW)/route/routed.odb $(FLOW)/route/routed.spef,$(FLOW_SDC),$(FLOW)/route/eco_swaps.txt))
+$(eval $(call openroad_stage,eco,$(FLOW)/route/routed.odb $(FLOW)/route/routed.spef $(FLOW)/route/eco_swaps.txt,$(FLOW_SDC),$(FLOW)/route/eco.odb))
 
 # fill, netlists and extraction
 $(eval $(call openroad_stage,final,$(FLOW)/route/eco.odb,$(FLOW_SDC),$(FLOW)/final.odb))

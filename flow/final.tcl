@@ -19,6 +19,9 @@ filler_placement $filler_masters
 check_placement -verbose
 source flow/supplies.tcl
 
+if {![design_is_routed -verbose]} {
+  error "nets without wires in the final database"
+}
 set antenna_violations [check_antennas -report_file $reports/final_antennas.txt]
 
 # database, DEF and netlists, ahead of extraction, which drops the router's patches

@@ -9,7 +9,6 @@ set views $out/views
 file mkdir $views
 
 read_db $out/final.odb
-read_spef $out/final.spef
 
 # constraints without port drivers
 # write_timing_model adds the clock port's driving cell to every arc, so the model is written from
@@ -28,6 +27,7 @@ puts -nonewline $copy $text
 close $copy
 set ::clock_tree_built 1
 read_sdc $model_sdc/erg_func.sdc
+read_spef $out/final.spef
 
 write_timing_model -library_name erg_$corner -cell_name erg $views/erg_$corner.lib
 

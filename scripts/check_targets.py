@@ -175,14 +175,15 @@ def check_utilization(summary, stage, result):
     result.expect(low <= utilization <= high, "utilization",
                   f"{detail}, target {100 * UTILIZATION:.0f}% within one point")
 
-    # the outline at which this database would fill its core to the target, tall north to south
+    # the die at 1:1.6, tall north to south, whose core this database would fill to the target,
+    # from (w - 2m)(1.6 w - 2m) = core area
     needed = (area["cells"] + area["macros"]) / UTILIZATION
-    width = (needed / ASPECT_RATIO) ** 0.5
-    height = width * ASPECT_RATIO
+    a, m = ASPECT_RATIO, CORE_MARGIN_UM
+    width = (2 * m * (1 + a) + ((2 * m * (1 + a)) ** 2 - 4 * a * (4 * m * m - needed)) ** 0.5) / (2 * a)
+    height = a * width
     result.lines.append(
-        f"note  outline at {100 * UTILIZATION:.0f}%: core {width:.1f} x {height:.1f} um, "
-        f"die {width + 2 * CORE_MARGIN_UM:.1f} x {height + 2 * CORE_MARGIN_UM:.1f} um "
-        f"({(width + 2 * CORE_MARGIN_UM) * (height + 2 * CORE_MARGIN_UM):.0f} um2)")
+        f"note  outline at {100 * UTILIZATION:.0f}%: die {width:.1f} x {height:.1f} um "
+        f"({width * height:.0f} um2), core {width - 2 * m:.1f} x {height - 2 * m:.1f} um")
 
 
 def check_flavours(summary, result):
