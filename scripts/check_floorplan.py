@@ -66,7 +66,8 @@ def summarize(db_path, json_path):
                                  if mterm.getSigType() == "SIGNAL"
                                  for mpin in mterm.getMPins() for shape in mpin.getGeometry()}),
             })
-        else:
+        elif master.getType() != "CORE_SPACER":
+            # filler cells on a final database occupy the rest of the rows and are not counted
             cell_area += area
             boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     summary["cell_area"] = cell_area
