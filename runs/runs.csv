@@ -10,3 +10,6 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,placed_cells,note
 009,global_route,87dd403,global route,-171.4,-15120,-177.7 at SS; -114.8 at FF,0,not run,22452,90920,7 GCells over at iteration 5 and none at the end; 27% usage; a route of an earlier run of the same tree stage differed in hold by up to 27 ps
 020,lane_count,2fe36d5,synthesis,,,,,,9714,68083 synthesized,LANES 3/4/5 give 58457/68083/76667 cells; LANES stays 4
 010,clock_gate_clones,8f735c3,global route,-120.9,-38414,-40.4 at SS; -25.8 at FF,0,not run,21916,84434,gates cloned to 20 flops and driving them at ICGx4; tree for the port nets only; groups split by count straddled gaps (188.6 ps clock slew)
+011,first_full_pass,8f735c3,final database and GDS,-125.4,-36048,-3.2 at SS; -27.8 at FF,0,0 router markers,21888,83410,gate groups clustered by distance; detailed route 48 min with no marker; first ECO dropped wires; extracted by the flow
+012,first_signoff,8f735c3,sign-off without the ECO,-125.4,-28390,-17.0 at SS; -27.8 at FF,0,830 (M6.W.2 and V7.M7.EN.1 at grid vias),21888,83410,SIGNOFF FAIL: 20 passed; drc slack clocks electrical failed; gatesim power ir sdc open
+013,eco_signoff,8f735c3,sign-off after the ECO,-91.6,-6976,-17.0 at SS; -27.8 at FF,0,830 (M6.W.2 and V7.M7.EN.1 at grid vias),21888,83410,1558 flavour swaps applied to the routed database; every miss on signoff/pending
