@@ -438,11 +438,18 @@ proc loop_timing {label} {
       [loop_slack -through $through -to $captures] \
       [loop_slack -through $through -to [$bit31 getName]/D]]
   }
+  # the STATUS read path, which the flag change extends into bit 3 of the read data
+  set read_pin [get_pins [[inst_named u_ctrl.core_rdata\[3\]_reg] getName]/D]
+  set heading [open $file a]
+  puts $heading "$label, read data bit 3"
+  close $heading
+  report_checks -path_delay max -to $read_pin -fields {slew cap fanout} -digits 1 >> $file
+  puts $::timing [format "%-18s read 3 %12s" $label [loop_slack -to $read_pin]]
   flush $::timing
 }
 set timing [open $out/reports/b0_loop_timing.txt w]
 close [open $out/reports/b0_loop_paths.txt w]
-puts $timing "setup slack in ps at SS, func mode; bit 0 captures are the loop register and the queue entries"
+puts $timing "setup slack in ps at SS, func mode; bit 0 captures are the loop register and the queue entries; read 3 is bit 3 of the read data, which the flag joins"
 puts $timing [format "%-25s %12s %14s %16s %14s" "" "into bit 0" "carry, bit 0" "carry, captures" "carry, bit 31"]
 read_spef $flow/final.spef
 loop_timing "A0, extracted"
@@ -624,14 +631,20 @@ set next [spare_gate $tie NOR2x1 [list A $kept B $reset] b0_status_next $change]
 attach [$flop findITerm D] $next
 
 # read path, with the decode of address STATUS taken from the read mux where A0 has one
+# The decode and A0's read data come from the read mux beside the read data register, and the
+# address decode is the late input, so the gates that take them are spares of the cluster nearest
+# that register; only the flag, which leaves a register, crosses from the status cluster. Run 019
+# built them in the status cluster, and its AO22x1 then drove 15.6 fF of wire back to the read data
+# register (setup -13.4 ps at SS).
+set read_tie [nearest_cluster {*}[centre $read_bit]]
 if {$decode ne ""} {
   note "status: decode of address STATUS on [plain [[lindex $decode 0] getName]] polarity [lindex $decode 1]"
   if {[lindex $decode 1] == 0} {
-    set term [spare_gate $tie NOR2x1 [list A [lindex $decode 0] B $flag_complement] b0_status_read_flag $change]
-    set data [spare_gate $tie AO22x1 [list A1 $term A2 $term B1 $read_data B2 $read_data] b0_status_read3 $change]
+    set term [spare_gate $read_tie NOR2x1 [list A [lindex $decode 0] B $flag_complement] b0_status_read_flag $change]
+    set data [spare_gate $read_tie AO22x1 [list A1 $term A2 $term B1 $read_data B2 $read_data] b0_status_read3 $change]
   } else {
     set flag [spare_gate $tie INVx1 [list A $flag_complement] b0_status_flag $change]
-    set data [spare_gate $tie AO22x1 [list A1 [lindex $decode 0] A2 $flag B1 $read_data B2 $read_data] b0_status_read3 $change]
+    set data [spare_gate $read_tie AO22x1 [list A1 [lindex $decode 0] A2 $flag B1 $read_data B2 $read_data] b0_status_read3 $change]
   }
 } else {
   note "status: no decode of address STATUS in the read mux, built from the address register"
@@ -646,8 +659,8 @@ if {$decode ne ""} {
   set half1 [spare_gate $tie NOR2x1 [list A $pair1 B $pair2] b0_status_address_low $change]
   set half2 [spare_gate $tie NOR2x1 [list A $pair3 B $pair4] b0_status_address_high $change]
   set other [spare_gate $tie NAND2x1 [list A $half1 B $half2] b0_status_address_other $change]
-  set term [spare_gate $tie NOR2x1 [list A $other B $flag_complement] b0_status_read_flag $change]
-  set data [spare_gate $tie AO22x1 [list A1 $term A2 $term B1 $read_data B2 $read_data] b0_status_read3 $change]
+  set term [spare_gate $read_tie NOR2x1 [list A $other B $flag_complement] b0_status_read_flag $change]
+  set data [spare_gate $read_tie AO22x1 [list A1 $term A2 $term B1 $read_data B2 $read_data] b0_status_read3 $change]
 }
 attach [$read_bit findITerm D] $data
 
