@@ -733,7 +733,10 @@ if {![info exists ::env(B0_ROUTE)] || $::env(B0_ROUTE) ne "1"} {
   note "global route written to $out/groute.odb; detailed route skipped without B0_ROUTE=1"
   exit
 }
-detailed_route -output_drc $out/reports/b0_droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+# Vias land inside M1 pins, as in A0's route (flow/droute.tcl), so that M1, an in-cell layer of the
+# XOR, keeps the cells' own shapes wherever B0 routes again.
+detailed_route -output_drc $out/reports/b0_droute_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
 if {![design_is_routed -verbose]} {
   error "nets left unrouted after detailed route"
 }

@@ -12,7 +12,13 @@ set reports $out/reports
 # detailed route on the global-route guides
 # Every iteration prints its violation count and run time to the log, which is the progress record
 # of this stage.
-detailed_route -output_drc $reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+# Pin access on M1 takes only vias whose M1 enclosure lies inside the pin. M1 is an in-cell layer
+# that the B stepping must leave unchanged, and signal wiring starts on M2, so the router's only M1
+# shapes are these landings; inside the pins they add nothing to the cells' own M1, and a pin that
+# B0 routes again cannot change M1. Run 019 landed vias up to 11 nm past pin ends, and its B0
+# differed from A0 by 148 such M1 slivers. The ECO and B0 route with the same setting.
+set pin_access_args {-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1}
+detailed_route -output_drc $reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$pin_access_args
 if {![design_is_routed -verbose]} {
   error "nets left unrouted after detailed route"
 }

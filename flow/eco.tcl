@@ -178,7 +178,8 @@ global_route -end_incremental
 # A pin that the router finds without access stops it with DRT-1231, and make then runs the stage
 # again with the pin listed in route/eco_pins.txt. The nets of each listed pin's cell are routed
 # again from new guides.
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+# Vias land inside M1 pins, as in flow/droute.tcl, so that M1 keeps the cells' own shapes.
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
 if {![design_is_routed -verbose]} {
   error "nets left unrouted after the ECO"
 }
