@@ -403,4 +403,8 @@ The metal-only respin has two changes, each built from spare cells alone by ``fl
 
 The loop register's inputs are found by their logic, because the synthesized netlist keeps only ``seq_carry31``, ``dead_subscription_event`` and ``status_clear_dead_subscription`` as named nets. Bit 31 of the selected word, the increment select and the decode of address ``STATUS`` in the read mux are matched by their values on 512 random patterns evaluated through the cells' Liberty functions, and every changed next value is checked against the B logic on the same patterns before anything is routed. Bit 31 and the select come in either polarity, because synthesis mapped each loop differently. The carry is the latest input of the loop, so it enters at the second-last gate. A single AO22 driving the loop register and four queue entries missed by 13.4 ps at global route on run 013's database, which is why the last stage is split into two NAND2.
 
+The flag's flop and its next-value gates come from the cluster beside the status register, and the two gates of the read path (the NOR2 of the decode and the flag, and the AO22 into bit 3 of the read data) from the cluster nearest the read data register. The decode of address ``STATUS`` and A0's read data both come from the read mux beside that register, and the decode is the read path's late input, so only the flag, which leaves a register, crosses between the two clusters. With all six cells in the status cluster, the AO22 drove 15.6 fF of wire back to the read data register and the path missed setup at SS by 13.4 ps (run 019). ``flow/b0_eco.tcl`` reports the setup slack into bit 3 of the read data beside the loops' slacks, for A0 and for B0.
+
+M1 is an in-cell layer, so the XOR requires B0's M1 to equal A0's, while the router lands a via on an M1 pin at every connection. Signal wiring starts on M2, so those landings are the router's only M1 shapes. A0's route, the ECO and B0's route therefore take only vias whose M1 enclosure lies inside the pin (``detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``): the landings then add nothing to the cells' own M1, and a net that B0 routes again cannot change the layer. In run 019, routed without the setting, vias reached up to 11 nm past pin ends, and B0 differed from A0 by 148 such slivers on M1: 73 at pins of the rerouted tie nets, 44 at pins of the nets that gained or lost a load, 18 at the new nets' pins and 13 at pins of untouched neighbouring nets, clock nets among them, that the incremental router moved. Pin access with the setting on run 019's global-route database found an access point for each of the 312,159 standard-cell pins.
+
 B0 has its own sign-off configuration (``signoff/erg_b0.toml``) with the same limits, the B RTL and bench, and a ``[frozen]`` table that holds ports, the clock tree, placement, the base layers, pins and their order and the outline to A0's final database, with goals of zero cells added, removed, resized or moved. ``make b0-xor`` compares the front-end and in-cell layers of the two GDS files.
