@@ -58,6 +58,13 @@ $(B0_OUT)/xor.log: $(FLOW)/final.gds $(B0_OUT)/final.gds scripts/layout_xor.py
 	mv $@.new $@
 	@tail -1 $@
 
+# the M1 shapes of the XOR by the net whose via landing made them (an analysis, not a check)
+.PHONY: b0-xor-slivers
+b0-xor-slivers: $(FLOW)/final.gds $(B0_OUT)/final.gds $(FLOW)/final.def $(B0_OUT)/final.def
+	$(PYTHON_EXE) scripts/xor_slivers.py $(FLOW)/final.gds $(B0_OUT)/final.gds $(FLOW)/final.def \
+	  $(B0_OUT)/final.def --eco-report $(B0_OUT)/reports/b0_eco.txt > $(B0_OUT)/xor_slivers.txt
+	@tail -8 $(B0_OUT)/xor_slivers.txt
+
 # bad inputs for the XOR, each pair written afresh by scripts/layout_xor.py --write-case: a gate
 # shape moved by 54 nm, and the fin layer left out of both files
 XOR_CASES := $(B0_OUT)/xor_cases
