@@ -61,7 +61,7 @@ The die is 165.456 um wide and 265.68 um tall (43,958 um2, width to height 1:1.6
 Power
 -----
 
-The supplies are VDD and VSS, joined on the block's M9 straps (1.6 um wide, 10.8 um pitch), which the top level's grid must reach over their whole length. The block's own grid runs M1 and M2 rails, M5 straps and an M8 and M9 mesh. The static drop inside the block, fed over its M9 pins at the workload's power of 106.2 mW with 2 mW for each SRAM, is 1.58% of the 0.7 V supply on VDD and 1.48% on VSS in A0 and B0 (run 019). The limit of 2.5% covers the block and the top level together, because their drops add, so the top level's grid may drop at most 0.92% on VDD and 1.02% on VSS at the block's pins. The SRAM power is the specification's assumption and the SRAM timing views are typical only, so these figures are estimates.
+The supplies are VDD and VSS, joined on the block's M9 straps (1.6 um wide, 10.8 um pitch), which the top level's grid must reach over their whole length. The block's own grid runs M1 and M2 rails, M5 straps and an M8 and M9 mesh. The static drop inside the block, fed over its M9 pins at the workload's power of 106.3 mW with 2 mW for each SRAM, is 1.60% of the 0.7 V supply on VDD and 1.48% on VSS in A0 and B0 (run 022). The limit of 2.5% covers the block and the top level together, because their drops add, so the top level's grid may drop at most 0.90% on VDD and 1.02% on VSS at the block's pins. The SRAM power is the specification's assumption and the SRAM timing views are typical only, so these figures are estimates.
 
 Clocks and resets
 -----------------
@@ -90,7 +90,7 @@ Clocks and resets
      - 
      - asserted asynchronously, released synchronously inside the block
 
-Each clock must be driven by a buffer no weaker than ``BUFx2_ASAP7_75t_R``. The mean clock arrival at the block's ``clk_core`` registers is 385 ps at SS, 271 ps at TT and 210 ps at FF, and at the ``clk_reg`` registers 119, 82 and 61 ps (A0, run 019). Both resets must be held low with both clocks running for their minimum lengths at power-up, followed by the power-up sequence of the interface specification.
+Each clock must be driven by a buffer no weaker than ``BUFx2_ASAP7_75t_R``. The mean clock arrival at the block's ``clk_core`` registers is 385 ps at SS, 271 ps at TT and 210 ps at FF, and at the ``clk_reg`` registers 119, 82 and 61 ps (A0 and B0, run 022). Both resets must be held low with both clocks running for their minimum lengths at power-up, followed by the power-up sequence of the interface specification.
 
 Port budgets
 ------------
@@ -145,7 +145,7 @@ B0 is a metal-only respin of A0. Every cell, filler and tap has A0's master, pla
      - reads 0
      - ``DEAD_SUBSCRIPTION``, set when a drop copy is dropped because its session is disabled, cleared by writing one or by a core reset, a set in the cycle of a clear winning
 
-B0's logic differs from A0's only in the four sequence loops and the status register. Its timing also moves by a few picoseconds elsewhere, where rerouted nets changed the neighbours' coupling: the worst output setup slack at SS is -14.5 ps in B0 against -15.4 ps in A0 (run 019). The STATUS read path of B0 ends in a re-tied spare gate that drives the read data register over a long wire and misses setup at SS by 13.4 ps (run 019).
+B0's logic differs from A0's only in the four sequence loops and the status register. Its timing also moves by a fraction of a picosecond elsewhere, where rerouted nets changed the neighbours' coupling: the worst output setup slack at SS is +4.6 ps in B0 against +4.8 ps in A0, and the worst internal setup slack +13.7 ps (sequence loop 0) against +14.5 ps (run 022). B0's STATUS read path keeps 88.3 ps at SS in the flow's timing of run 022. Both revisions pass the sign-off command (run 022); B0's M1 differs from A0's by 58 slivers of via enclosure, so the layout XOR is not yet empty.
 
 What was run
 ------------

@@ -405,6 +405,6 @@ The loop register's inputs are found by their logic, because the synthesized net
 
 The flag's flop and its next-value gates come from the cluster beside the status register, and the two gates of the read path (the NOR2 of the decode and the flag, and the AO22 into bit 3 of the read data) from the cluster nearest the read data register. The decode of address ``STATUS`` and A0's read data both come from the read mux beside that register, and the decode is the read path's late input, so only the flag, which leaves a register, crosses between the two clusters. With all six cells in the status cluster, the AO22 drove 15.6 fF of wire back to the read data register and the path missed setup at SS by 13.4 ps (run 019). ``flow/b0_eco.tcl`` reports the setup slack into bit 3 of the read data beside the loops' slacks, for A0 and for B0.
 
-M1 is an in-cell layer, so the XOR requires B0's M1 to equal A0's, while the router lands a via on an M1 pin at every connection. Signal wiring starts on M2, so those landings are the router's only M1 shapes outside the cells. A0's route, the ECO and B0's route therefore restrict pin access to vias whose M1 enclosure lies inside the pin (``detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``). In run 019, routed without the setting, B0 differed from A0 by 148 slivers of about 18 by 11 nm on M1, half a VIA12 enclosure past the end of a pin bar: 73 at pins of the rerouted tie nets, 44 at pins of the nets that gained or lost a load, 18 at the new nets' pins and 13 at pins of untouched neighbouring nets, clock nets among them, that the incremental router moved. With the setting (run 022) the router's access points hold, but it still lands some vias away from them, at the end of a pin bar, and 58 slivers of the same kind remain, all but one at pins of the nets that B0 routes again (33 on the tie nets, 13 on the new nets, 11 on nets that gained or lost a load, one on a clock net). An empty M1 XOR therefore needs B0 to keep A0's landing at every pin whose net keeps it, and was not reached. Pin access with the setting found an access point for each of the 312,159 standard-cell pins.
+M1 is an in-cell layer, so the XOR requires B0's M1 to equal A0's, while the router lands a via on an M1 pin at every connection. Signal wiring starts on M2, so those landings are the router's only M1 shapes outside the cells. A0's route, the ECO and B0's route therefore restrict pin access to vias whose M1 enclosure lies inside the pin (``detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``). In run 019, routed without the setting, B0 differed from A0 by 148 slivers of about 18 by 11 nm on M1, half a VIA12 enclosure past the end of a pin bar: 73 at pins of the rerouted tie nets, 44 at pins of the nets that gained or lost a load, 18 at the new nets' pins and 13 at pins of untouched neighbouring nets, clock nets among them, that the incremental router moved. With the setting (run 022) vias still land with half their enclosure past the end of a pin bar, for a reason not found, and 58 slivers of the same kind remain, all but one at pins of the nets that B0 routes again (33 on the tie nets, 13 on the new nets, 11 on nets that gained or lost a load, one on a clock net). An empty M1 XOR therefore needs B0 to keep A0's landing at every pin whose net keeps it, and was not reached. Pin access with the setting found an access point for each of the 312,159 standard-cell pins.
 
 B0 has its own sign-off configuration (``signoff/erg_b0.toml``) with the same limits, the B RTL and bench, and a ``[frozen]`` table that holds ports, the clock tree, placement, the base layers, pins and their order and the outline to A0's final database, with goals of zero cells added, removed, resized or moved. ``make b0-xor`` compares the front-end and in-cell layers of the two GDS files.

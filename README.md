@@ -2,53 +2,56 @@
 
 Urial-ERG is the execution-report and drop-copy fan-out generator of an exchange gateway. It takes match events from the matching engine on a 256-bit ingress port, looks up both counterparties' session context, subscriptions and fee codes in ten SRAM macros, and builds FIX-style execution reports and drop copies that leave whole on four 256-bit egress ports to the TCP transmit engines. A register port on its own clock loads the tables, and the market-data feed bus passes through in two register stages. The block is one flat partition in ASAP7 at a 1.125 GHz core clock, delivered in two revisions: A0, and B0, a metal-only respin built from A0's routed database that wraps sequence numbers to 1 and adds a dead-subscription status flag.
 
-![Final layout of A0 in run 019: signal and clock wires over the macros, template banks in the south strip, sequence banks and tables in the north strip, the feed bus running north to south between the pairs](runs/img/019_final.png)
+![Final layout of A0 in run 022: signal and clock wires over the macros, template banks in the south strip, sequence banks and tables in the north strip, the feed bus running north to south between the pairs](runs/img/022_final.png)
 
-The picture shows the signal and clock wires of A0's final database in run 019.
+The picture shows the signal and clock wires of A0's final database in run 022.
 
 The ports, registers and message format are given in the Interface document, the structure, pipeline, clocking, floorplan and power grid in the Urial-ERG specification, the review findings with their tests in the Design review record, and what chip integration receives, for both revisions, in the Integration notes, all in `doc/`.
 
 ## Status
 
-Neither revision is signed off, and release 1.0 has not been made. Run 019 is one `make signoff` on a clean checkout with an empty `build/` and an empty `HOME`, which rebuilt A0 from synthesis to GDS, B0 from A0's final database, the views of both, and ran both sign-off configurations and every own script (`runs/019_release_candidate.rst`). It was not stopped or resumed. Two commits came into its checkout by fast-forward before make reached the files that they changed: the ECO's port-register rule (`f181740`, during global routing) and the pending list (`6f1c67b`, before B0's sign-off), so every flow result comes from the files of commit `f181740`. A0's sign-off run inside make ended `SIGNOFF FAIL erg (not signed off): 26 passed; failed: electrical; open: slack`, where electrical failed only on run 016's pending row for the slew misses, which no pin fails any more. With that row removed, the same configuration ran again on the same build with `--record` and ended as given in the run record. B0's sign-off run inside make ended `SIGNOFF OPEN erg_b0 (not signed off): 28 passed; open: slack`, with its frozen table and zero-change goals passing. A0 misses setup at SS by 9.3 ps on one clock-gate enable and output setup by 15.4 ps on seven `eg2_data` outputs; B0 shares them (output -14.5 ps) and adds its STATUS read path at -13.4 ps. B0's layout XOR against A0 is not empty on M1. Each miss stands in `signoff/pending` with its figure and cause.
+Both revisions pass the sign-off command, and release 1.0 has not been made, because B0's layout XOR against A0 is not empty on M1. Run 022 is one `make signoff THREADS=10 SIGNOFF_RECORD=--record` on a clean checkout of commit `41493a6` with an empty `build/` and an empty `HOME`, not stopped or resumed, which rebuilt A0 from synthesis to GDS, B0 from A0's final database, the views of both, and ran both sign-off configurations and every own script (`runs/022_release_candidate.rst`). The sign-off runs inside make ended
 
-| target | limit | A0 (run 019) | B0 (run 019) | source |
+    SIGNOFF PASS erg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS erg_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+and renewed `runs/signoff.csv`. Every own script on A0 and B0 passed except the layout XOR, which finds 58 slivers of VIA12 enclosure on M1; `make signoff` therefore ends in error. The commits that came into the run's checkout by fast-forward changed only the pending list, the documents and an analysis script with its own make target, none of them read by a flow stage (see the run record).
+
+| target | limit | A0 (run 022) | B0 (run 022) | source |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 25 ps uncertainty | slack at least 0 | -9.3 ps, 1 of 39,718 endpoints; outputs -15.4 ps, 7 of 1,414 | -13.4 ps, 2 endpoints (the STATUS read path through a re-tied spare, and A0's enable at -9.0 ps); outputs -14.5 ps, 7 | `slack` |
-| setup at TT and FF, shift mode | slack at least 0 | +94.9 ps at TT, +155.5 ps at FF, shift +5.50 ns | +95.0 ps at TT, +156.5 ps at FF | `slack` |
-| hold at SS and FF, func and shift, 8 ps uncertainty | slack at least 0 | +7.0 ps at SS, +5.0 ps at FF | +7.0 ps at SS, +5.0 ps at FF | `slack` |
+| clk_core setup at SS, 5% OCV, 25 ps uncertainty | slack at least 0 | +14.5 ps; outputs +4.8 ps | +13.7 ps (sequence loop 0 into bit 31); outputs +4.6 ps | `slack` |
+| setup at TT and FF, shift mode | slack at least 0 | +169.6 ps at TT, +226.7 ps at FF (outputs +107.4 and +164.4 ps); shift +5.51 ns | +167.5 ps at TT, +227.2 ps at FF (outputs +109.4 and +164.0 ps) | `slack` |
+| hold at SS, TT and FF, func and shift, 8 ps uncertainty | slack at least 0 | +10.5 ps at SS, +12.4 ps at TT, +5.0 ps at FF | +10.8 ps at SS, +5.5 ps at FF | `slack` |
 | full fan-out rate, four lanes | at most 5 cycles per event | 4.535 random mix, 4.641 shared drop-copy session, 4.533 self-match | the same on the B bench | `bench`, `test=workload` |
 | report latency, idle and at one event every 5 cycles | at most 11 cycles | 10 idle, 11 over 1,000 rated events; a chained-session stream reaches 13 to 17 (open) | the same | `bench`, goals |
 | die area | at most 44,000 um2 | 43,958 um2 (165.456 x 265.68 um) | the same | goals |
 | utilization, final routed database | 52% | 53.0% (within one point) | 53.0% | `make own-checks` |
-| placed cells | about 50,000 | 81,871 (open, see `runs/020_lane_count.rst`) | 81,871 | `placement`, own checks |
-| SLVT share | at most 28% of cells | 2.4% | 2.4% | own checks |
+| placed cells | about 50,000 | 81,785 (open, see `runs/020_lane_count.rst`) | 81,785 | `placement`, own checks |
+| SLVT share | at most 28% of cells | 2.5% | 2.5% | own checks |
 | spare cells | at least 2% of cell area, 25 um reach | 2.49%, every core point within 24.0 um | 29 of the spares re-tied | own checks |
-| register clock-pin slew | 60 ps at TT | 58.6 ps | 58.6 ps | `clocks` |
-| port-register skew | 5% of the period (44.4 ps) at every corner | 42.2 ps at SS, 37.1 at TT, 33.3 at FF | 41.6, 36.6, 32.8 ps | `clocks` |
-| slew, capacitance, port buffers | Liberty limits, a buffer at every switching port | no pin over at any corner or mode (worst slew 270.8 ps at SS, limit 320); every port buffered | the same | `electrical` |
-| static IR drop at the workload's power, 2 mW a SRAM | at most 2.5% per rail | 1.58% on VDD, 1.48% on VSS, at 106.2 mW (estimate: typical SRAM views); `make ir-estimate` 1.51% and 1.23% | 1.58% and 1.48% | `power`, `ir` |
+| register clock-pin slew | 60 ps at TT | 57.2 ps | 57.2 ps | `clocks` |
+| port-register skew | 5% of the period (44.4 ps) at every corner | 44.0 ps at SS, 38.5 at TT, 34.8 at FF | 44.0, 38.4, 34.7 ps | `clocks` |
+| slew, capacitance, port buffers | Liberty limits, a buffer at every switching port | no pin over at any corner or mode (worst slew 258.6 ps at SS, limit 320); every port buffered | the same | `electrical` |
+| static IR drop at the workload's power, 2 mW a SRAM | at most 2.5% per rail | 1.60% on VDD, 1.48% on VSS, at 106.3 mW (estimate: typical SRAM views) | the same | `power`, `ir` |
 | DRC | no class beyond a stock block's | no marker in a judged rule | no marker in a judged rule | `drc` |
-| LVS, routing | no open or short, no router marker | pass, 901,963 um of wire | pass, 902,373 um | `lvs`, `routing` |
+| LVS, routing | no open or short, no router marker | pass, 903,517 um of wire | pass, 904,098 um | `lvs`, `routing` |
 | gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 | 24 of 24 on the B bench | `gatesim` |
 | equivalence | final netlist equals the synthesized one | pass | pass against the B RTL's synthesis | `equiv`, `rtl` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of 944 lines and 346 branches; 30 of 30, 20 of 20 | the same on the B RTL | `coverage`, `mutants` |
-| scan shift | every chain shifts | all 16 chains (15 of 1,249 or 1,250 flops in clk_core, one of 81 in clk_reg) shift without a mismatch | the same, with the flag flop at place 487 of chain 3 | `make scan-shift` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of lines and branches; every mutant in both draws killed | the same on the B RTL | `coverage`, `mutants` |
+| scan shift | every chain shifts | all 16 chains shift without a mismatch | the same, with the flag flop in chain 3 | `make scan-shift` |
 | four-state reset simulation | no control output unknown after reset | pass on the synthesized and the final netlist | pass on the final netlist | `make reset-x` |
 | metal-only respin | no cell added, removed, resized or moved; each change within 30 gates | | 0 added, removed, resized, moved; wrap 23 spare cells, flag 6 | `frozen`, goals, `flow/b0_eco.tcl` |
-| layout XOR of A0 and B0 | empty on front-end and in-cell layers | | 17 of 18 layers empty; 148 shapes on M1 (open) | `make b0-xor` |
+| layout XOR of A0 and B0 | empty on front-end and in-cell layers | | 17 of 18 layers empty; 58 shapes on M1 (open) | `make b0-xor` |
 
-Closed in this pass: the slew misses at FF (22 pins in run 016, none in run 019) and run 016's 21 clock-gate enable misses on port 2 (a new one on port 0 stays open, below), by two repairs of the ECO on the routed database (`flow/eco_repair.tcl`, runs 018 and 019): a gate whose enable falls short is clocked later by a buffer where its registers have slack to give and its port registers keep the port-skew limit, and a net whose far loads see a slew over 80% of the limit gets a buffer at its loads. Earlier passes closed the RTL batch that took `eg*_ready`, the lane selects and the lane's output ready off the critical paths and brought the rated latency to 11 (commit `4b6f7e7`, `runs/rtl_freeze.rst`), the power grid's via stacks, clock slew and port skew, hold in every mode and corner, the port buffers, the sign-off netlist simulation with power and static drop, and the B stepping, from its RTL patch to a sign-off run of its own.
+Closed in this pass: A0's setup misses (run 019: -9.3 ps on a clock-gate enable, -15.4 ps on seven outputs), by an ECO that takes every decision on the extracted parasitics, with the far-load buffers first and no gate cloning (`flow/eco.tcl`, run 021 on run 019's database, then run 022); and B0's STATUS read path (run 019: -13.4 ps), by building the flag's read gates from the spare cluster nearest the read data register (`flow/b0_eco.tcl`). Vias now land only inside M1 pins in every route, which took the M1 slivers of the XOR from 148 to 58 and the untouched neighbours among them from 13 to one. Earlier passes closed the RTL batch (commit `4b6f7e7`, `runs/rtl_freeze.rst`), the power grid's via stacks, clock slew and port skew, hold in every mode and corner, the port buffers and slew, the sign-off netlist simulation with power and static drop, and the B stepping from its RTL patch to a sign-off run of its own.
 
 Open, each with its cause in `runs/` or `signoff/pending`:
 
-- setup at SS, -9.3 ps on one clock-gate enable of port 0 and -15.4 ps on seven `eg2_data` outputs through the port buffer's select (run 019). Both come from decisions that the ECO's resizer took on its own estimate, which times the nets that it changed without parasitics: a clone on the enable net, and a buffer on the 64-load select net that hid it from the far-load repair. With the far-load buffers placed first, on the extracted parasitics, and no gate cloning, the ECO on run 019's routed database gave setup +16.0 ps and output setup +9.8 ps at SS in the sign-off command's timing, with hold and electrical passing (run 021, `--only slack,electrical`); that change is in `flow/eco.tcl` but has not yet run inside a clean `make signoff`, so these two misses stay listed;
-- B0's STATUS read path, -13.4 ps at SS, through the re-tied spare AO22x1 that drives the read data register across 15.6 fF of wire (run 019);
-- the layout XOR of A0 and B0 on M1, 148 shapes (run 019): slivers of about 18 by 11 nm where a VIA12's M1 enclosure reaches past a pin, at the new connections, at pins of the rerouted tie nets and at neighbouring nets that the incremental router moved; every other front-end and in-cell layer is identical;
+- the layout XOR of A0 and B0 on M1, 58 shapes (run 022): half a VIA12 enclosure past the end of a pin bar, where B0 routes a pin again (33 on the tie nets, 13 on the new nets, 11 on nets that gained or lost a load) and at one clock net's pin that the incremental router moved; every other front-end and in-cell layer is identical. Two attempts have been made (A0's cells, fillers and taps kept, and vias inside M1 pins); keeping A0's landing at every pin whose net keeps it was not tried;
 - the report latency on a stream that sends each report to a session holding two drop copies of the previous event (13 to 17 cycles in a scratch testbench, against 11);
 - the placed-cell count against the size estimate of about 50,000;
 - one mutant in `erg_expand.sv` that no start state used by the sign-off command can show (`runs/rtl_freeze.rst`);
-- `signoff run --release` has not been run, because the misses above stand and the command fails a release with any open item.
+- output setup at SS passes by 4.6 to 4.8 ps and port skew at SS by 0.4 ps, so a small change to the tree or the port buffer's select can break them: the select net of `read_copy[6]` drives 66 loads with about 80 ps of wire delay to its far loads, below the slew at which the ECO buffers a net.
 
 ## Tools
 
