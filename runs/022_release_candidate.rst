@@ -94,3 +94,17 @@ M1 and the layout XOR
     58 shapes
 
 Each is 18 by 11 nm, half the 22 nm M1 enclosure of a VIA12 whose centre lies on the end of a pin bar, as on ``spare_status_sdfh_7``'s QN pin, where the via at (44.721, 188.505) um sits on the top edge of the pin's lower bar. Run 019 had 13 shapes at untouched neighbours that the incremental router moved; run 022 has one, at ``clknet_1_1_0_clk_core_regs``. The via-in-pin setting narrowed the access points (13,232 valid via access points against 17,235), but vias still land with half their enclosure past the end of a pin bar, in A0 and in B0; why the router places them there, away from the checked access points, was not found. Every net that B0 routes again can therefore change M1. The next attempt keeps A0's landing at every pin whose net keeps it and routes only from those landings and the new pins; it was not run.
+
+Own scripts
+-----------
+
+Inside make, after both sign-off runs: target checks on A0 (11 of 11: utilization 53.0%, SLVT 2,018 of 81,785 cells or 2.5%, LVT 7.5%, spares 340.7 um2 or 2.49% in 46 complete clusters with every core point within 24.0 um, carry nets 1.9 to 4.9 um from their clusters) and on B0 (12 of 12, the 29 re-tied spares named), the floorplan and scan check (75 of 75), the four-state reset simulation on the synthesized, final and B0 netlists (pass) and on its bad input (fails as it should), ``make ir-estimate`` (1.51% on VDD, 1.22% on VSS), scan shift through all 16 chains of A0 and of B0 (pass) and on its bad input (fails on chain 0 as it should), the GDS cut, and the XOR's bad inputs (each fails as it should). ``make b0-xor`` failed on M1 with 58 shapes, as above, so ``make signoff`` ended with ``Error 1`` after running everything.
+
+Release runs
+------------
+
+``signoff run --release`` is the release bar; it ran on this build after make's sign-off runs, each with ``-j 4`` and its own ``--out``. A0's ended::
+
+    SIGNOFF PASS erg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the record check passing against the figures that make's run had just written. B0's release run is reported in the README's status. Release 1.0 is not made, because the requirements call for an empty XOR and B0's M1 is not yet A0's.

@@ -85,7 +85,7 @@ It runs the project's own checks on their bad inputs (the XOR pairs among them),
 | `make droute`, `make eco`, `make final`, `make gds` | detailed route, the setup, hold and electrical ECO on the routed database (with its clock-gate skew and far-load buffers) and its incremental route, fill and the final database, DEF, netlist and SPEF, and the GDS |
 | `make layout`, `make views` | A0's final database with its GDS, and the hand-off views of A0 and B0 (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) under `build/views/` |
 | `make b0-rtl`, `make b0-tb-sim`, `make b0-formal` | the B RTL (A0's RTL with `eco/b0_rtl.patch`), the B bench, and the proof of the status flag |
-| `make b0-eco`, `make b0-route`, `make b0-gds`, `make b0-xor` | B0 from A0's final database by re-tying spare cells, its incremental route, its GDS, and the XOR of A0's and B0's front-end and in-cell layers |
+| `make b0-eco`, `make b0-route`, `make b0-gds`, `make b0-xor`, `make b0-xor-slivers` | B0 from A0's final database by re-tying spare cells, its incremental route, its GDS, the XOR of A0's and B0's front-end and in-cell layers, and each M1 shape of that XOR matched to the net whose via landing made it |
 | `make signoff-full`, `make signoff-b0-full` | the whole sign-off run of A0, of B0 |
 | `make scan-shift`, `make reset-x`, `make own-checks` | the project's own scan shift simulation, four-state reset simulation and target checks |
 | `make signoff` | everything from a clean checkout: A0's layout to GDS, B0 from it, the views of both, both whole sign-off runs and every own script with its bad input |
