@@ -107,4 +107,4 @@ Release runs
 
     SIGNOFF PASS erg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-with the record check passing against the figures that make's run had just written. B0's release run is reported in the README's status. Release 1.0 is not made, because the requirements call for an empty XOR and B0's M1 is not yet A0's.
+with the record check passing against the figures that make's run had just written. B0's release run, started while make's B0 sign-off run and A0's release run still held memory, lost its driver to the kernel's out-of-memory killer (a 13.7 GB Python process) after 12 of its checks had passed, and gave no verdict; it was not run again. Release 1.0 is not made, because the requirements call for an empty XOR and B0's M1 is not yet A0's. Three sign-off runs of this design do not fit the machine's 47 GB at once.

@@ -15,7 +15,7 @@ Both revisions pass the sign-off command, and release 1.0 has not been made, bec
     SIGNOFF PASS erg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS erg_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-and renewed `runs/signoff.csv`. Every own script on A0 and B0 passed except the layout XOR, which finds 58 slivers of VIA12 enclosure on M1; `make signoff` therefore ends in error. The commits that came into the run's checkout by fast-forward changed only the pending list, the documents and an analysis script with its own make target, none of them read by a flow stage (see the run record).
+and renewed `runs/signoff.csv`. `signoff run --release` on the same build ended `SIGNOFF PASS erg: 28 passed` for A0; B0's release run lost its driver to the out-of-memory killer while three sign-off runs shared the machine, gave no verdict and was not run again. Every own script on A0 and B0 passed except the layout XOR, which finds 58 slivers of VIA12 enclosure on M1; `make signoff` therefore ends in error. The commits that came into the run's checkout by fast-forward changed only the pending list, the documents and an analysis script with its own make target, none of them read by a flow stage (see the run record).
 
 | target | limit | A0 (run 022) | B0 (run 022) | source |
 |---|---|---|---|---|
