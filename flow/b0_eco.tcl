@@ -733,10 +733,31 @@ if {![info exists ::env(B0_ROUTE)] || $::env(B0_ROUTE) ne "1"} {
   note "global route written to $out/groute.odb; detailed route skipped without B0_ROUTE=1"
   exit
 }
-# Vias land inside M1 pins, as in A0's route (flow/droute.tcl), so that M1, an in-cell layer of the
-# XOR, keeps the cells' own shapes wherever B0 routes again.
-detailed_route -output_drc $out/reports/b0_droute_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+# M1 is an in-cell layer of the XOR. The touched nets are routed in a scratch design in which
+# every other net is held, with each of A0's VIA12s that reaches past its pin kept where it is and
+# every other landing of the router inside its pin (flow/b0_landing.tcl). If that route fails, the
+# plain incremental route stands in, with vias inside M1 pins as in A0's route, and the XOR shows
+# what it changed.
+set landing_dir $out/landing
+file delete -force $landing_dir
+file mkdir $landing_dir
+source flow/b0_landing.tcl
+if {[catch {
+  set rounds [landing_route $out/groute.odb]
+  lassign [landing_replay $landing_dir/wires.txt] nets vias
+} result]} {
+  note "landing route failed: $result; the touched nets take the plain incremental route"
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $out/reports/b0_droute_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+} else {
+  note "landing route: $rounds rounds, wiring of $nets nets encoded with $vias vias"
+  file copy -force $landing_dir/scratch_drc.rpt $out/reports/b0_droute_drc.rpt
+}
 if {![design_is_routed -verbose]} {
   error "nets left unrouted after detailed route"
 }

@@ -1,0 +1,110 @@
+# B0's detailed route with A0's pin landings kept where they reach past a pin (flow/b0_landing.py
+# and flow/b0_scratch.tcl), sourced by flow/b0_eco.tcl after the global route of the touched nets.
+#
+# Round 1 holds each VIA12 of A0 whose M1 enclosure reaches past its pin and leaves every other pin
+# of a touched net to the router. A pin at which the router's VIA12 reaches past the pin is held
+# inside the pin in the next round (A0's landing there if it lies inside, else a new one on an M2
+# track), and a held landing that the router's check flags moves to the pin's next such point, up
+# to five rounds. The touched nets' wiring and the held VIA12s are then encoded into this session's
+# database, whose other nets keep A0's wiring untouched.
+
+proc landing_exec {args} {
+  set log $::landing_dir/landing.log
+  if {[catch {exec {*}$args >>& $log} message]} {
+    error "[lindex $args end] failed, see $log"
+  }
+}
+
+proc landing_route {groute} {
+  global landing_dir
+  set python_step [list openroad -no_init -python -exit flow/b0_landing.py]
+  set ::env(B0_LANDING_A0) $::start
+  set ::env(B0_LANDING_B0) $groute
+  set ::env(B0_LANDING_REPORT) $::out/reports/b0_eco.txt
+  set ::env(B0_LANDING_FORCE) $landing_dir/held_inside.txt
+  set ::env(B0_LANDING_JSON) $landing_dir/landings.json
+  set ::env(B0_LANDING_SCRATCH) $landing_dir/scratch.def
+  set ::env(B0_LANDING_ROUTED) $landing_dir/scratch_routed.odb
+  set ::env(B0_LANDING_ROUTED_DEF) $landing_dir/scratch_routed.def
+  set ::env(B0_LANDING_DRC) $landing_dir/scratch_drc.rpt
+  set ::env(B0_LANDING_WIRES) $landing_dir/wires.txt
+  set ::env(B0_LANDING_PAST) $landing_dir/past.txt
+  file delete -force $::env(B0_LANDING_FORCE)
+  close [open $::env(B0_LANDING_FORCE) w]
+  for {set round 1} {$round <= 5} {incr round} {
+    set ::env(B0_LANDING_STEP) prepare
+    landing_exec {*}$python_step
+    landing_exec openroad -no_init -threads [ord::thread_count] -exit flow/b0_scratch.tcl
+    set handle [open $::env(B0_LANDING_DRC)]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    set ::env(B0_LANDING_STEP) export
+    landing_exec {*}$python_step
+    set handle [open $::env(B0_LANDING_PAST)]
+    set past [string trim [read $handle]]
+    close $handle
+    set handle [open $landing_dir/landing.log]
+    set lines [lsearch -all -inline [split [read $handle] \n] {landing *}]
+    close $handle
+    note "landing round $round: [join [lrange $lines end-1 end] {; }]; $violations router violations"
+    if {$past eq ""} {
+      if {$violations} {
+        error "round $round left $violations violations that no held landing explains"
+      }
+      return $round
+    }
+    set handle [open $::env(B0_LANDING_FORCE) a]
+    puts $handle $past
+    close $handle
+  }
+  error "after five rounds the router still lands past a pin or meets a held landing: [join [split $past \n] {, }]"
+}
+
+# encode the exported wiring into the touched nets of this session's database
+proc landing_replay {path} {
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set handle [open $path]
+  set encoder ""
+  set nets 0
+  set vias 0
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^net (.*)$} $line -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "landing replay: no net $name"
+      }
+      if {[$net getWire] ne "NULL"} {
+        error "landing replay: net $name already has wiring"
+      }
+      set encoder [odb::new_dbWireEncoder]
+      $encoder begin [odb::dbWire_create $net]
+      incr nets
+    } elseif {[regexp {^path (\S+) ROUTED$} $line -> layer]} {
+      $encoder newPath [$tech findLayer $layer] ROUTED
+    } elseif {[regexp {^point (-?\d+) (-?\d+)$} $line -> x y]} {
+      $encoder addPoint $x $y
+    } elseif {[regexp {^point (-?\d+) (-?\d+) (-?\d+)$} $line -> x y ext]} {
+      $encoder addPoint $x $y $ext
+    } elseif {[regexp {^via (\S+)$} $line -> name]} {
+      set via [$tech findVia $name]
+      if {$via eq "NULL"} {
+        error "landing replay: no technology via $name"
+      }
+      $encoder addTechVia $via
+      incr vias
+    } elseif {[regexp {^rect (-?\d+) (-?\d+) (-?\d+) (-?\d+)$} $line -> x1 y1 x2 y2]} {
+      $encoder addRect $x1 $y1 $x2 $y2
+    } elseif {$line eq "end"} {
+      $encoder end
+      set encoder ""
+    } else {
+      error "landing replay: unread line '$line'"
+    }
+  }
+  close $handle
+  if {$encoder ne ""} {
+    error "landing replay: $path ends inside a net"
+  }
+  return [list $nets $vias]
+}
