@@ -405,6 +405,8 @@ The loop register's inputs are found by their logic, because the synthesized net
 
 The flag's flop and its next-value gates come from the cluster beside the status register, and the two gates of the read path (the NOR2 of the decode and the flag, and the AO22 into bit 3 of the read data) from the cluster nearest the read data register. The decode of address ``STATUS`` and A0's read data both come from the read mux beside that register, and the decode is the read path's late input, so only the flag, which leaves a register, crosses between the two clusters. With all six cells in the status cluster, the AO22 drove 15.6 fF of wire back to the read data register and the path missed setup at SS by 13.4 ps (run 019). ``flow/b0_eco.tcl`` reports the setup slack into bit 3 of the read data beside the loops' slacks, for A0 and for B0.
 
-M1 is an in-cell layer, so the XOR requires B0's M1 to equal A0's, while the router lands a via on an M1 pin at every connection. Signal wiring starts on M2, so those landings are the router's only M1 shapes outside the cells. A0's route, the ECO and B0's route therefore restrict pin access to vias whose M1 enclosure lies inside the pin (``detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``). In run 019, routed without the setting, B0 differed from A0 by 148 slivers of about 18 by 11 nm on M1, half a VIA12 enclosure past the end of a pin bar: 73 at pins of the rerouted tie nets, 44 at pins of the nets that gained or lost a load, 18 at the new nets' pins and 13 at pins of untouched neighbouring nets, clock nets among them, that the incremental router moved. With the setting (run 022) vias still land with half their enclosure past the end of a pin bar, for a reason not found, and 58 slivers of the same kind remain, all but one at pins of the nets that B0 routes again (33 on the tie nets, 13 on the new nets, 11 on nets that gained or lost a load, one on a clock net). An empty M1 XOR therefore needs B0 to keep A0's landing at every pin whose net keeps it, and was not reached. Pin access with the setting found an access point for each of the 312,159 standard-cell pins.
+M1 is an in-cell layer, so the XOR requires B0's M1 to equal A0's, while the router lands a via on an M1 pin at every connection. Signal wiring starts on M2, so those landings are the router's only M1 shapes outside the cells. A VIA12's M1 enclosure is 18 by 22 nm, and where the via's centre sits near the end of a pin bar, half of it reaches past the bar and is M1 of its own. A0's route, the ECO and B0's route restrict pin access to vias inside M1 pins (``detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``), but the router still lands some vias so. In run 019, routed without the setting, B0 differed from A0 by 148 such slivers of about 18 by 11 nm: 73 at pins of the rerouted tie nets, 44 at pins of the nets that gained or lost a load, 18 at the new nets' pins and 13 at pins of untouched neighbouring nets, clock nets among them, that the incremental router moved. With the setting (run 022) 58 remained, all but one at pins of the nets that B0 routes again.
+
+B0 therefore routes its touched nets in a scratch design (``flow/b0_landing.tcl``, ``flow/b0_landing.py``, ``flow/b0_scratch.tcl``) in which nothing else can move: every other net in the touched nets' region is special, its wiring held as special wires, so no untouched net is rerouted. Each pin at which one of A0's VIA12s reaches past the pin keeps that VIA12, since only the same via keeps A0's M1 there; the scratch design has a block pin on M2 at its top enclosure, and the router joins it there. Every other pin is left to the router, and a pin at which the router's VIA12 reaches past the pin is held in the next round inside the pin, at A0's landing if that lies inside, else at a VIA12 point on an M2 track whose enclosure lies inside the pin. A held landing at which the router reports a rule violation moves to the pin's next such point. Up to five rounds are run; the touched nets' wiring and the held VIA12s are then encoded into B0's database, and the plain incremental route stands in if the rounds fail. Tried on run 022's A0 before run 023, round 1 held 64 of A0's VIA12s and left 31 of the router's landings past their pins (31 M1 shapes in the XOR, all at those pins), round 2 held those 31 inside and left one landing past its pin and two violations at one held landing, and round 3 ended with no violation and no landing past a pin; the XOR of that B0 against run 022's A0 passed on all 18 layers. Pin access with the setting found an access point for each of the 312,159 standard-cell pins.
 
 B0 has its own sign-off configuration (``signoff/erg_b0.toml``) with the same limits, the B RTL and bench, and a ``[frozen]`` table that holds ports, the clock tree, placement, the base layers, pins and their order and the outline to A0's final database, with goals of zero cells added, removed, resized or moved. ``make b0-xor`` compares the front-end and in-cell layers of the two GDS files.
