@@ -36,7 +36,7 @@ $(FLOW)/route/eco.odb: $(STAMPS)/eco.sum
 	done
 
 # fill, netlists and extraction
-$(eval $(call openroad_stage,final,$(FLOW)/route/eco.odb,$(FLOW_SDC),$(FLOW)/final.odb))
+$(eval $(call openroad_stage,final,$(FLOW)/route/eco.odb,$(FLOW_SDC) flow/vt_swap.tcl,$(FLOW)/final.odb))
 $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final_pg.v $(FLOW)/final.spef: $(FLOW)/final.odb
 	@test -f $@
 

@@ -39,16 +39,9 @@ foreach scene [sta::scenes] {
   read_spef -corner $scene $out/final.spef
 }
 
-# timing, each corner
-set summary [open $reports/final_timing.txt w]
-foreach scene [sta::scenes] {
-  foreach {check side} {setup max hold min} {
-    puts $summary [format "%s %s wns %.1f ps tns %.1f ps" $scene $check \
-      [expr {[sta::worst_slack_scene $scene $side] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-  }
-  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/final_setup_$scene.txt
-  report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/final_hold_$scene.txt
-}
-report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end > $reports/final_endpoints.txt
-puts $summary "antenna violations $antenna_violations"
-close $summary
+set handle [open $reports/final_antenna_count.txt w]
+puts $handle $antenna_violations
+close $handle
+
+# threshold-voltage swaps and the final timing, in a session of its own (flow/vt_swap.tcl)
+exec openroad -no_init -threads [ord::thread_count] -exit flow/vt_swap.tcl >@ stdout 2>@ stderr

@@ -1,0 +1,122 @@
+# Last setup repair of the final stage: threshold-voltage swaps on the extracted parasitics.
+#
+# The ECO's incremental route moves setup by up to 25 ps against its own estimate (run 023: +20.0
+# ps estimated, -5.0 ps extracted at SS, and -11.0 ps on three outputs in the sign-off command's
+# slack check). The cells of the kit come in R, L and SL flavours with one footprint, the same pins
+# and the same layout but for the threshold-voltage layer, so a swap needs no placement or routing
+# and keeps the extracted parasitics. For every path within vt_swap_margin of failing at SS, each
+# combinational cell on its data path moves one flavour faster (R to L, L to SL), for a few passes.
+# Flops, clock gates, clock-network cells and cells of other types stay as they are, so the clock
+# tree and its skew do not change.
+#
+# A session of its own, which flow/final.tcl starts once it has written the filled database and the
+# SPEF: the database is read again, because extraction drops the router's patches from the one in
+# memory, and the SPEF stays valid, since no wire moves. This session writes the final database,
+# DEF and netlists again, and the final timing reports.
+
+proc vt_faster {master} {
+  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} next]} {
+    return $next
+  }
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} next]} {
+    return $next
+  }
+  return ""
+}
+
+proc vt_swap {margin report} {
+  set block [ord::get_db_block]
+  set handle [open $report w]
+  set total 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack]
+    if {![llength $ends]} {
+      break
+    }
+    set swapped {}
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL"} continue
+        set name [get_full_name $inst]
+        if {$name in $swapped} continue
+        set db_inst [$block findInst $name]
+        if {$db_inst eq "NULL" || [[$db_inst getMaster] getType] ne "CORE"} continue
+        set master [[$db_inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|TAPCELL|FILLER)} $master]} continue
+        set clock 0
+        foreach iterm [$db_inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set clock 1
+          }
+        }
+        if {$clock} continue
+        set next [vt_faster $master]
+        if {$next eq ""} continue
+        replace_cell $name $next
+        puts $handle "pass $pass: $name $master -> $next"
+        lappend swapped $name
+      }
+    }
+    set total [expr {$total + [llength $swapped]}]
+    puts $handle [format "pass %d: %d endpoints within %.1f ps, %d cells one flavour faster; worst setup %.1f ps at SS" \
+      $pass [llength $ends] $margin [llength $swapped] [expr {[sta::worst_slack_scene SS max] * 1e12}]]
+    flush $handle
+    if {![llength $swapped]} {
+      break
+    }
+  }
+  puts $handle "threshold-voltage swaps $total"
+  close $handle
+  return $total
+}
+
+set flow_corners {SS FF}
+source flow/platform.tcl
+source flow/settings.tcl
+set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
+set reports $out/reports
+
+read_db $out/final.odb
+set ::clock_tree_built 1
+read_sdc constraints/erg_func.sdc
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $out/final.spef
+}
+
+set summary [open $reports/final_timing.txt w]
+proc timing_summary {channel label} {
+  foreach scene [sta::scenes] {
+    foreach {check side} {setup max hold min} {
+      puts $channel [format "%s%s %s wns %.1f ps tns %.1f ps" $label $scene $check \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+  flush $channel
+}
+timing_summary $summary "before threshold-voltage swaps "
+set swaps [vt_swap $vt_swap_margin $reports/vt_swaps.txt]
+puts $summary "threshold-voltage swaps $swaps, margin $vt_swap_margin ps"
+
+if {![design_is_routed -verbose]} {
+  error "nets without wires in the final database"
+}
+write_db $out/final.odb
+write_def $out/final.def
+set removed {TAPCELL_ASAP7_75t_R}
+foreach vt $vt_flavours {
+  lappend removed FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+write_verilog -include_pwr_gnd $out/final_pg.v
+write_verilog -remove_cells $removed $out/final.v
+
+# timing, each corner
+timing_summary $summary ""
+foreach scene [sta::scenes] {
+  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/final_setup_$scene.txt
+  report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/final_hold_$scene.txt
+}
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -format end > $reports/final_endpoints.txt
+puts $summary "antenna violations [string trim [read [open $reports/final_antenna_count.txt]]]"
+close $summary
