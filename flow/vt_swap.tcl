@@ -72,6 +72,53 @@ proc vt_swap {margin report} {
   return $total
 }
 
+# Drivers of nets whose slew at SS comes within slew_margin of the Liberty limit move one flavour
+# faster, which drives the same wire harder (run 023: an AND5x1 drove 88 um to a far-load buffer,
+# 323 ps against 320). The pins are those that report_check_types lists against a limit lowered by
+# the margin for the search only.
+proc slew_swap {limit margin report} {
+  set block [ord::get_db_block]
+  set handle [open $report a]
+  set total 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set_max_transition [expr {$limit - $margin}] [current_design]
+    report_check_types -max_slew -violators -digits 1 -scenes SS > $report.slew
+    set_max_transition $limit [current_design]
+    set slew_handle [open $report.slew]
+    set text [read $slew_handle]
+    close $slew_handle
+    file delete $report.slew
+    set swapped {}
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+      set pin [get_pins -quiet $pin_name]
+      if {![llength $pin]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set name [get_full_name [get_cells -of_objects $driver]]
+        if {$name in $swapped} continue
+        set db_inst [$block findInst $name]
+        if {$db_inst eq "NULL" || [[$db_inst getMaster] getType] ne "CORE"} continue
+        set master [[$db_inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|TAPCELL|FILLER)} $master]} continue
+        set next [vt_faster $master]
+        if {$next eq ""} continue
+        replace_cell $name $next
+        puts $handle "slew pass $pass: $name $master -> $next for $pin_name"
+        lappend swapped $name
+      }
+    }
+    set total [expr {$total + [llength $swapped]}]
+    if {![llength $swapped]} {
+      break
+    }
+  }
+  puts $handle "slew swaps $total"
+  close $handle
+  return $total
+}
+
 set flow_corners {SS FF}
 source flow/platform.tcl
 source flow/settings.tcl
@@ -97,7 +144,8 @@ proc timing_summary {channel label} {
 }
 timing_summary $summary "before threshold-voltage swaps "
 set swaps [vt_swap $vt_swap_margin $reports/vt_swaps.txt]
-puts $summary "threshold-voltage swaps $swaps, margin $vt_swap_margin ps"
+set slew_swaps [slew_swap $vt_slew_limit $vt_slew_margin $reports/vt_swaps.txt]
+puts $summary "threshold-voltage swaps $swaps for setup (margin $vt_swap_margin ps), $slew_swaps for slew (margin $vt_slew_margin ps)"
 
 if {![design_is_routed -verbose]} {
   error "nets without wires in the final database"
