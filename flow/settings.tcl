@@ -35,10 +35,3 @@ set scan_band 10
 
 # ECO on the routed database
 set eco_hold_margin 8
-
-# setup margin of the final stage's threshold-voltage swaps (flow/vt_swap.tcl), in ps: the flow's
-# extracted timing read 3.4 ps better than the sign-off command's on run 023's worst output path
-set vt_swap_margin 20
-# slew limit of the kit's Liberty at SS and the final stage's margin below it, in ps
-set vt_slew_limit 320
-set vt_slew_margin 20

@@ -14,6 +14,13 @@
 # memory, and the SPEF stays valid, since no wire moves. This session writes the final database,
 # DEF and netlists again, and the final timing reports.
 
+# setup margin of the swaps, in ps: the flow's extracted timing read 3.4 ps better than the sign-off
+# command's on run 023's worst output path
+set vt_swap_margin 20
+# slew limit of the kit's Liberty at SS, and the margin below it, in ps
+set vt_slew_limit 320
+set vt_slew_margin 20
+
 proc vt_faster {master} {
   if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} next]} {
     return $next
