@@ -170,10 +170,43 @@ def wire_shapes(net):
     return shapes
 
 
+def def_patches(path):
+    """The router's patches (RECT) of every net in a DEF file, as layer and absolute box by net.
+    The wire path iterator of the database does not return them."""
+    patches = {}
+    in_nets = False
+    name = None
+    pattern = re.compile(r"(?:\+ ROUTED|NEW) (\w+)(?: TAPER)? \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
+    for line in open(path):
+        if line.startswith("NETS "):
+            in_nets = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not in_nets:
+            continue
+        stripped = line.strip()
+        if stripped.startswith("- "):
+            name = stripped.split()[1]
+        if "RECT" in stripped:
+            found = pattern.search(stripped)
+            if not found:
+                fail(f"unread patch in net {name}: {stripped}")
+            layer = found.group(1)
+            x, y, x1, y1, x2, y2 = (int(found.group(index)) for index in range(2, 8))
+            patches.setdefault(name, []).append((layer, (x + x1, y + y1, x + x2, y + y2)))
+    return patches
+
+
 def prepare():
     a0_db, a0 = load(env("B0_LANDING_A0"))
     b0_db, b0 = load(env("B0_LANDING_B0"))
     names = touched_nets(env("B0_LANDING_REPORT"))
+    # B0's wiring as DEF, for the patches that the held nets keep
+    plain_def = env("B0_LANDING_SCRATCH") + ".b0.def"
+    odb.write_def(b0, plain_def)
+    patches = def_patches(plain_def)
+    os.remove(plain_def)
     tech = b0_db.getTech()
     m2 = tech.findLayer("M2")
     tracks = sorted(b0.findTrackGrid(m2).getGridY())
@@ -297,6 +330,7 @@ def prepare():
         if net.isSpecial() or net.getWire() is None:
             continue
         shapes = wire_shapes(net)
+        shapes += [("wire", tech.findLayer(layer), box) for layer, box in patches.get(net.getName(), [])]
         odb.dbWire.destroy(net.getWire())
         net.setSpecial()
         shapes = [item for item in shapes if item[0] == "wire" and overlaps(item[2], region)
@@ -348,7 +382,8 @@ def prepare():
     print(f"landing prepare: {len(touched)} touched nets, {len(landings)} pins "
           f"({counts['a0']} held at A0's VIA12, {counts['inside']} held inside the pin, "
           f"{counts['router']} left to the router), "
-          f"{held} nets held as special wiring in the region {region}, {removed} cells outside it removed")
+          f"{held} nets held as special wiring with {sum(len(v) for v in patches.values())} patches in the region {region}, "
+          f"{removed} cells outside it removed")
 
 
 def def_routing(path, names):
