@@ -130,7 +130,7 @@ Full scan with 16 chains: chains 0 to 14 hold the ``clk_core`` registers and cha
 B0 stepping
 -----------
 
-B0 is a metal-only respin of A0. Every cell, filler and tap has A0's master, place and orientation, and the pins, outline and power grid are unchanged, so the LEF of B0 equals A0's. The front-end and in-cell layers of the two GDS files must be identical, and ``make b0-xor`` compares them.
+B0 is a metal-only respin of A0. Every cell, filler and tap has A0's master, place and orientation, and the pins, outline and power grid are unchanged, so the LEF of B0 equals A0's. The front-end and in-cell layers of the two GDS files must be identical, and ``make b0-xor`` compares them. In run 022 they differed on M1 by 58 shapes of via enclosure; since then B0's touched nets are routed with A0's pin landings kept where they reach past a pin, and in run 023 the two files were identical on all 18 layers compared.
 
 .. list-table::
    :header-rows: 1

@@ -286,6 +286,8 @@ Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``erg_clock_gate`` on the wide da
 
 A register group behind one gate holds up to 273 flops spread over its unit, and a tree under such a gate clocks the gate several hundred picoseconds ahead of its flops, which every enable path loses. After placement each gate is therefore cloned by location, so that one copy serves at most 20 flops that lie within 30 um of each other (width plus height of their box) and is placed among them. The span bound keeps the clock slew at the flops within the 60 ps limit at TT, which groups of 20 flops over up to 114 um broke with 106.6 ps (run 013). The clones share the enable and test enable of the gate in the netlist. Before the clock tree every copy is sized to ``ICGx4_ASAP7_75t_R``, which drives its flops without buffers, and the tree is built for the two clock ports' nets only. The tree balances the gates' clock pins with the ungated registers, so each gated register sits one gate delay and its wire behind them. An enable path launched from a gated register into another gate loses that delay, 116 ps at SS on run 016's worst path, and that is where its remaining setup misses lay. The ECO on the routed database therefore clocks such a gate later, by a ``BUFx4f`` ahead of its clock pin (at most two), where the enable has less than 20 ps of setup slack at SS on the extracted parasitics, every path from the gate's registers keeps 40 ps after the added delay, and each of its registers that starts or ends a port path stays within 32 ps of the mean clock arrival at SS and FF, so that the port registers keep the 44.4 ps limit on their skew. The gate and its registers move later together: the enable gains the buffer's delay, paths from the registers lose it, paths into them gain it, and hold is repaired afterwards in both modes.
 
+The ECO's incremental route costs setup against the resizer's estimate: in run 023 its repair estimated +20.0 ps at SS and read -5.0 ps once routed and extracted, and the sign-off command then failed three outputs by up to 11.0 ps and one far-load buffer's input on slew (323 ps against 320), while run 022's route of the same files had passed. The final stage therefore ends with threshold-voltage swaps on the extracted parasitics (``flow/vt_swap.tcl``, a session of its own after extraction). The kit's cells come in R, L and SL flavours with one footprint, the same pins and the same layout but for the threshold-voltage layer, so a swap moves no cell and changes no wire. Each combinational cell on a data path within 20 ps of failing setup at SS moves one flavour faster, and so does the driver of each net whose slew at SS comes within 20 ps of the 320 ps limit; flops, clock gates and clock-network cells keep their flavour, so the tree and its skew do not change. On run 023's ECO database (run 024) the stage swapped 159 cells for setup and one for slew.
+
 The ten SRAM clock pins are taken off the tree while it is built, because the tree builder would give the macros a subtree of their own. Each pin is then driven by a buffer of its own beside the macro, fed from the tree two levels above the leaf buffer of the nearest ungated register. The macros are therefore clocked ahead of the registers that launch into them, by about two buffer stages, which covers the SRAM inputs' hold time without the five hold buffers an input that the first pass needed (about 4,300 on 868 inputs), and gives the read data the same time. The setup paths into the macros lose it, and the flow times them with the rest. Scan is full scan with 16 chains, each within one clock domain, stitched by placement after scan flops replace plain flops. The kit's ``SDFHx1`` has only QN, so the chains invert.
 
 Floorplan
@@ -407,6 +409,6 @@ The flag's flop and its next-value gates come from the cluster beside the status
 
 M1 is an in-cell layer, so the XOR requires B0's M1 to equal A0's, while the router lands a via on an M1 pin at every connection. Signal wiring starts on M2, so those landings are the router's only M1 shapes outside the cells. A VIA12's M1 enclosure is 18 by 22 nm, and where the via's centre sits near the end of a pin bar, half of it reaches past the bar and is M1 of its own. A0's route, the ECO and B0's route restrict pin access to vias inside M1 pins (``detailed_route -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``), but the router still lands some vias so. In run 019, routed without the setting, B0 differed from A0 by 148 such slivers of about 18 by 11 nm: 73 at pins of the rerouted tie nets, 44 at pins of the nets that gained or lost a load, 18 at the new nets' pins and 13 at pins of untouched neighbouring nets, clock nets among them, that the incremental router moved. With the setting (run 022) 58 remained, all but one at pins of the nets that B0 routes again.
 
-B0 therefore routes its touched nets in a scratch design (``flow/b0_landing.tcl``, ``flow/b0_landing.py``, ``flow/b0_scratch.tcl``) in which nothing else can move: every other net in the touched nets' region is special, its wiring held as special wires, so no untouched net is rerouted. Each pin at which one of A0's VIA12s reaches past the pin keeps that VIA12, since only the same via keeps A0's M1 there; the scratch design has a block pin on M2 at its top enclosure, and the router joins it there. Every other pin is left to the router, and a pin at which the router's VIA12 reaches past the pin is held in the next round inside the pin, at A0's landing if that lies inside, else at a VIA12 point on an M2 track whose enclosure lies inside the pin. A held landing at which the router reports a rule violation moves to the pin's next such point. Up to five rounds are run; the touched nets' wiring and the held VIA12s are then encoded into B0's database, and the plain incremental route stands in if the rounds fail. Tried on run 022's A0 before run 023, round 1 held 64 of A0's VIA12s and left 31 of the router's landings past their pins (31 M1 shapes in the XOR, all at those pins), round 2 held those 31 inside and left one landing past its pin and two violations at one held landing, and round 3 ended with no violation and no landing past a pin; the XOR of that B0 against run 022's A0 passed on all 18 layers. Pin access with the setting found an access point for each of the 312,159 standard-cell pins.
+B0 therefore routes its touched nets in a scratch design (``flow/b0_landing.tcl``, ``flow/b0_landing.py``, ``flow/b0_scratch.tcl``) in which nothing else can move: every other net in the touched nets' region is special, its wiring held as special wires, so no untouched net is rerouted. Each pin at which one of A0's VIA12s reaches past the pin keeps that VIA12, since only the same via keeps A0's M1 there; the scratch design has a block pin on M2 at its top enclosure, and the router joins it there. Every other pin is left to the router, and a pin at which the router's VIA12 reaches past the pin is held in the next round inside the pin, at A0's landing if that lies inside, else at a VIA12 point on an M2 track whose enclosure lies inside the pin. A held landing at which the router reports a rule violation moves to the pin's next such point. Up to five rounds are run; the touched nets' wiring and the held VIA12s are then encoded into B0's database, and the plain incremental route stands in if the rounds fail. Tried on run 022's A0 before run 023, round 1 held 64 of A0's VIA12s and left 31 of the router's landings past their pins (31 M1 shapes in the XOR, all at those pins), round 2 held those 31 inside and left one landing past its pin and two violations at one held landing, and round 3 ended with no violation and no landing past a pin; the XOR of that B0 against run 022's A0 passed on all 18 layers, and in run 023 ``make b0-xor`` passed too (three rounds, 66 of A0's VIA12s held and 29 landings held inside their pins). The scratch design holds the router's patches (``RECT``) of the other nets as well, read from a DEF of B0's database, since the database's wire path iterator leaves them out; without them (run 023) one rerouted net passed a patch of an untouched net too closely and the sign-off command's routing check found one M2 corner spacing. Pin access with the setting found an access point for each of the 312,159 standard-cell pins.
 
 B0 has its own sign-off configuration (``signoff/erg_b0.toml``) with the same limits, the B RTL and bench, and a ``[frozen]`` table that holds ports, the clock tree, placement, the base layers, pins and their order and the outline to A0's final database, with goals of zero cells added, removed, resized or moved. ``make b0-xor`` compares the front-end and in-cell layers of the two GDS files.
