@@ -50,7 +50,7 @@ Closed in this pass: B0's layout XOR on M1 (run 022: 58 shapes, run 023: identic
 Open, each with its cause in `runs/` or `signoff/pending`:
 
 - release 1.0: it needs one clean-checkout `make signoff` of the current flow that passes for A0 and B0, with `signoff run --release` passing for both; runs 023 and 024 are not such a run (run 023 was stopped and started again, run 024 starts from run 023's ECO database);
-- the routes of A0 are not repeatable: run 023 differed from run 022 from global routing on at the same files and thread count, so the margins below are those of one route, and the final stage's swaps are there to absorb the spread;
+- the routes of A0 are not repeatable: run 023 differed from run 022 from global routing on at the same files and thread count, so each figure in the table is that of one route, and the final stage's swaps are there to absorb the spread;
 - the report latency on a stream that sends each report to a session holding two drop copies of the previous event (13 to 17 cycles in a scratch testbench, against 11);
 - the placed-cell count against the size estimate of about 50,000;
 - one mutant in `erg_expand.sv` that no start state used by the sign-off command can show (`runs/rtl_freeze.rst`);
