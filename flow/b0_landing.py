@@ -125,6 +125,50 @@ def protrudes(box, shapes):
     return False
 
 
+# held landings keep these distances (x, y) from every other net's M1 and M2 shapes: on M2, a
+# horizontal layer, the end-to-end spacing (31 nm) along the track, which covers its corner (20 nm)
+# and end-of-line keep-out (25 nm) rules, and the line spacing (18 nm) across it; on M1, where the
+# via's enclosure lies inside its pin, the line spacing (18 nm). The router checks no fixed shape
+# against another, so a held landing closer than that to a held net would reach the layout
+# unchecked (run 025: one M2 short beside a neighbour's VIA23).
+CLEARANCE = {"M1": (18, 18), "M2": (31, 18)}
+BUCKET = 2000
+
+
+def buckets(box):
+    for bx in range(box[0] // BUCKET, box[2] // BUCKET + 1):
+        for by in range(box[1] // BUCKET, box[3] // BUCKET + 1):
+            yield (bx, by)
+
+
+def m12_boxes(shapes):
+    """The M1 and M2 rectangles of wire_shapes() items, via enclosures included."""
+    boxes = []
+    for kind, item, where in shapes:
+        if kind == "via":
+            for box in item.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getName() in ("M1", "M2"):
+                    boxes.append((layer.getName(), (where[0] + box.xMin(), where[1] + box.yMin(),
+                                                    where[0] + box.xMax(), where[1] + box.yMax())))
+        elif item.getName() in ("M1", "M2"):
+            boxes.append((item.getName(), where))
+    return boxes
+
+
+def clear(point, owner, nearby):
+    """Whether a VIA12 at the point keeps its CLEARANCE from every M1 and M2 shape of another net."""
+    for layer, half in (("M1", M1_HALF), ("M2", M2_HALF)):
+        box = box_around(point, half)
+        dx, dy = CLEARANCE[layer]
+        grown = (box[0] - dx, box[1] - dy, box[2] + dx, box[3] + dy)
+        for key in buckets(grown):
+            for other_layer, other, other_owner in nearby.get(key, ()):
+                if other_layer == layer and other_owner != owner and overlaps(grown, other):
+                    return False
+    return True
+
+
 def new_landings(iterm, tracks):
     """VIA12 points on M2 tracks whose M1 enclosure lies inside one of the pin's M1 rectangles,
     nearest the middle of the pin first."""
@@ -212,6 +256,38 @@ def prepare():
     tracks = sorted(b0.findTrackGrid(m2).getGridY())
     by_plain = {plain(net.getName()): net for net in b0.getNets()}
 
+    # every other net's M1 and M2 shapes near the touched nets' pins, for the held landings'
+    # clearance; the shapes are kept for the held wiring below
+    windows = set()
+    for name in names:
+        net = by_plain.get(name)
+        if net is None:
+            fail(f"touched net {name} is not in B0's database")
+        for iterm in net.getITerms():
+            box = iterm.getBBox()
+            windows.update(buckets((box.xMin() - 1000, box.yMin() - 1000, box.xMax() + 1000, box.yMax() + 1000)))
+    touched_names = {by_plain[name].getName() for name in names}
+    other_shapes = {}
+    nearby = {}
+    for net in b0.getNets():
+        if net.getName() in touched_names or net.isSpecial() or net.getWire() is None:
+            continue
+        shapes = wire_shapes(net)
+        shapes += [("wire", tech.findLayer(layer), box) for layer, box in patches.get(net.getName(), [])]
+        other_shapes[net.getId()] = shapes
+        for layer, box in m12_boxes(shapes):
+            for key in buckets(box):
+                if key in windows:
+                    nearby.setdefault(key, []).append((layer, box, net.getName()))
+
+    def hold(entry):
+        """Enters a held landing's enclosures among the shapes that later landings keep clear of."""
+        for point in entry["points"]:
+            for layer, half in (("M1", M1_HALF), ("M2", M2_HALF)):
+                box = box_around(point, half)
+                for key in buckets(box):
+                    nearby.setdefault(key, []).append((layer, box, entry["net"]))
+
     landings = []
     counts = {"a0": 0, "inside": 0, "router": 0, "m2": 0, "new": 0}
     # pins to hold inside, each with the index of its landing among the choices
@@ -260,8 +336,9 @@ def prepare():
                 # inside the pin, else a new one inside it
                 choices = [list(p) for p in points if not protrudes(box_around(p, M1_HALF), m1_b0)]
                 choices += [p for p in new_landings(iterm, tracks) if p not in choices]
+                choices = [p for p in choices if clear(p, net.getName(), nearby)]
                 if forced[key] >= len(choices):
-                    fail(f"no landing left inside {key} after {len(choices)} tried")
+                    fail(f"no landing left inside {key} that keeps clear of other nets after {len(choices)} tried")
                 point = choices[forced[key]]
                 entry["kind"] = "inside"
                 entry["points"] = [point]
@@ -285,16 +362,28 @@ def prepare():
                 entry["boxes"] = []
             elif a0_net is None or a0_net.getWire() is None:
                 # a spare output, or an output that drove nothing in A0
-                point = new_landings(iterm, tracks)[0]
+                choices = [p for p in new_landings(iterm, tracks) if clear(p, net.getName(), nearby)]
+                if not choices:
+                    fail(f"no landing inside {key} keeps clear of other nets")
+                point = choices[0]
                 entry["kind"] = "new"
                 entry["points"] = [point]
                 entry["boxes"] = [list(box_around(point, M2_HALF))]
             else:
                 fail(f"{plain(inst)}/{pin} is on {plain(a0_net.getName())} in A0 but no VIA12 of that net lands on it")
             counts[entry["kind"]] += 1
+            if entry["kind"] in ("a0", "inside", "new"):
+                hold(entry)
             landings.append(entry)
         if net.getBTerms():
             fail(f"touched net {name} has a port; the landing route handles cell pins only")
+    # a landing chosen before another net's held VIA12 was entered is checked again against all
+    for entry in landings:
+        if entry["kind"] in ("inside", "new"):
+            for point in entry["points"]:
+                if not clear(point, entry["net"], nearby):
+                    fail(f"the landing at {point} of {plain(entry['inst'])}/{entry['pin']} is too near "
+                         f"another net's M1 or M2")
 
     # The scratch database keeps only the region that the touched nets' pins and guides span, with
     # a margin: cells outside it are removed and other nets keep only their shapes inside it.
@@ -329,8 +418,7 @@ def prepare():
         net.clearGuides()
         if net.isSpecial() or net.getWire() is None:
             continue
-        shapes = wire_shapes(net)
-        shapes += [("wire", tech.findLayer(layer), box) for layer, box in patches.get(net.getName(), [])]
+        shapes = other_shapes[net.getId()]
         odb.dbWire.destroy(net.getWire())
         net.setSpecial()
         shapes = [item for item in shapes if item[0] == "wire" and overlaps(item[2], region)
