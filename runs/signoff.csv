@@ -14,8 +14,8 @@ erg,exceptions,10
 erg,hold_slack_ns,0.004991
 erg,max_delays_ns,10.888
 erg,period_ns,0.888
-erg,power_mw,106.317
-erg,setup_slack_ns,0.004842
+erg,power_mw,106.337
+erg,setup_slack_ns,0.018686
 erg,synth_cells,69727
 erg,timed_endpoints,82264
 erg,wire_length_um,903517
