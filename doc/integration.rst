@@ -145,7 +145,7 @@ B0 is a metal-only respin of A0. Every cell, filler and tap has A0's master, pla
      - reads 0
      - ``DEAD_SUBSCRIPTION``, set when a drop copy is dropped because its session is disabled, cleared by writing one or by a core reset, a set in the cycle of a clear winning
 
-B0's logic differs from A0's only in the four sequence loops and the status register. Its timing also moves by a fraction of a picosecond elsewhere, where rerouted nets changed the neighbours' coupling: the worst output setup slack at SS is +4.6 ps in B0 against +4.8 ps in A0, and the worst internal setup slack +13.7 ps (sequence loop 0) against +14.5 ps (run 022). B0's STATUS read path keeps 88.3 ps at SS in the flow's timing of run 022. Both revisions pass the sign-off command (run 022); B0's M1 differs from A0's by 58 slivers of via enclosure, so the layout XOR is not yet empty.
+B0's logic differs from A0's only in the four sequence loops and the status register. Its timing also moves by a fraction of a picosecond elsewhere, where rerouted nets changed the neighbours' coupling: the worst output setup slack at SS is +4.6 ps in B0 against +4.8 ps in A0, and the worst internal setup slack +13.7 ps (sequence loop 0) against +14.5 ps (run 022). B0's STATUS read path keeps 88.3 ps at SS in the flow's timing of run 022. Both revisions passed the sign-off command in run 022, when B0's M1 still differed from A0's by 58 slivers of via enclosure. In run 025, a clean run of the current flow, A0 passed the sign-off command and its release bars, and B0, with an empty layout XOR, failed LVS on one M2 short at a via landing that its route held inside a pin; with the landing route's clearance from other nets, B0 built on run 025's A0 passed LVS and the layout XOR (run 026). Release 1.0, which needs both revisions to pass in one clean run, is not made.
 
 What was run
 ------------

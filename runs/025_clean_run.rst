@@ -84,7 +84,7 @@ Inside make, after both sign-off runs: target checks on A0 (11 of 11: utilizatio
 The repair
 ----------
 
-Every landing that the route holds inside a pin must now keep, from every other net's M1 and M2 shapes (wires, via enclosures and patches), the M2 end-to-end spacing of 31 nm along the track and the line spacing of 18 nm across it, and the M1 line spacing of 18 nm. A point closer than that is not offered; once all landings are chosen, each is checked again against all the others, and the stage fails on any that is too near (``1ef3230``). Run 026 (``026_landing_clearance.rst``) tried it on this run's A0: the landing moved one M2 track, and the sign-off command's LVS and frozen checks and the layout XOR passed on that B0.
+Every landing that the route holds inside a pin must now keep, from every other net's M1 and M2 shapes (wires, via enclosures and patches), the M2 end-to-end spacing of 31 nm along the track and the line spacing of 18 nm across it, and the M1 line spacing of 18 nm. A point closer than that is not offered; once all landings are chosen, each is checked again against all the others, and the stage fails on any that is too near (``1ef3230``). Run 026 (``026_landing_clearance.rst``) tried it on this run's A0: the landing moved one M2 track, and the sign-off command's LVS, routing and frozen checks and the layout XOR passed on that B0.
 
 What this run does not show
 ---------------------------
