@@ -31,11 +31,11 @@ erg_b0,core_area_um2,42114.5
 erg_b0,die_area_um2,43958.4
 erg_b0,excepted_endpoints,308
 erg_b0,exceptions,10
-erg_b0,hold_slack_ns,0.005505
+erg_b0,hold_slack_ns,0.005319
 erg_b0,max_delays_ns,10.888
 erg_b0,period_ns,0.888
-erg_b0,power_mw,106.328
-erg_b0,setup_slack_ns,0.004583
+erg_b0,power_mw,106.347
+erg_b0,setup_slack_ns,0.012215
 erg_b0,synth_cells,69739
 erg_b0,timed_endpoints,82266
-erg_b0,wire_length_um,904098
+erg_b0,wire_length_um,904112
