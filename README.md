@@ -2,28 +2,30 @@
 
 Urial-ERG is the execution-report and drop-copy fan-out generator of an exchange gateway. It takes match events from the matching engine on a 256-bit ingress port, looks up both counterparties' session context, subscriptions and fee codes in ten SRAM macros, and builds FIX-style execution reports and drop copies that leave whole on four 256-bit egress ports to the TCP transmit engines. A register port on its own clock loads the tables, and the market-data feed bus passes through in two register stages. The block is one flat partition in ASAP7 at a 1.125 GHz core clock, delivered in two revisions: A0, and B0, a metal-only respin built from A0's routed database that wraps sequence numbers to 1 and adds a dead-subscription status flag.
 
-![Final layout of A0 in run 025: signal and clock wires over the macros, template banks in the south strip, sequence banks and tables in the north strip, the feed bus running north to south between the pairs](runs/img/025_final.png)
+![Final layout of A0 in run 027: signal and clock wires over the macros, template banks in the south strip, sequence banks and tables in the north strip, the feed bus running north to south between the pairs](runs/img/025_final.png)
 
-The picture shows the signal and clock wires of A0's final database in run 025 (the same wires as run 022's).
+The picture shows the signal and clock wires of A0's final database in run 027, which is run 025's final database to the byte (the picture was drawn in run 025).
 
 The ports, registers and message format are given in the Interface document, the structure, pipeline, clocking, floorplan and power grid in the Urial-ERG specification, the review findings with their tests in the Design review record, and what chip integration receives, for both revisions, in the Integration notes, all in `doc/`.
 
 ## Status
 
-Release 1.0 has not been made: A0 is signed off by run 025, B0 is not signed off. Run 025 (`runs/025_clean_run.rst`) is one `make signoff THREADS=10 SIGNOFF_RECORD=--record` on a clean checkout of commit `2ce7c48` with an empty `build/` and an empty `HOME`, not stopped or resumed. A0 passed:
+Release 1.0 is commit `c356054`. Run 027 (`runs/027_release.rst`) is one `make signoff THREADS=10 SIGNOFF_RECORD=--record` on a clean checkout of that commit with an empty `build/` and an empty `HOME`, not stopped or resumed, followed by `signoff run --release` on the same build for each revision. It ended:
 
     SIGNOFF PASS erg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS erg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults      (--release)
+    SIGNOFF PASS erg_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS erg_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults              (--release)
 
-B0 did not. Its sign-off run failed LVS on one M2 short between `_052785_` and `b0_wrap0_wrap_n`, where B0's landing route had held a VIA12 inside the output pin of `spare_loop_0_nand2_7`, 18 nm from a neighbour's VIA23 that the router never compared with it; the run's driver was then killed by the out-of-memory killer, when a B0 route of the repair started beside it took 21 GB, with the routing, goals and record checks not judged, so it gave no verdict, and B0's `--release` run was not made. The own scripts passed on A0 and on B0. The landing route now keeps every held landing clear of other nets' M1 and M2 shapes (`1ef3230`); on run 025's A0 that B0 (run 026, `runs/026_landing_clearance.rst`, not a clean run) passed the sign-off command's LVS, routing and frozen checks, its zero-change goals and the layout XOR on all 18 layers.
+`make signoff` passed every own script on A0 and B0 and the layout XOR of A0 and B0 (`XOR PASS: every front-end and in-cell layer is identical`). Both revisions pass the sign-off command (SIGNOFF PASS). Two targets of the requirements are missed and stand in `signoff/pending` with their best figures and causes, and the design is not signed off against them: the report latency of a chained-session stream (13 to 17 cycles against 11) and the placed-cell count (81,785 against the size estimate of about 50,000). The sign-off command judges neither as the requirements state it: its latency goals take the idle and the rated stream, and it bounds the cell count only by the level's size class of 100,000.
 
-Run 022 (`runs/022_release_candidate.rst`, clean, `41493a6`) is the last run in which both sign-off configurations passed (`erg: 27`, `erg_b0: 28`), but its layout XOR failed on M1. Runs 023 and 024 (`runs/023_landing_route.rst`, `runs/024_vt_swap.rst`) brought in the landing route that empties the XOR, the held patches and the final stage's threshold-voltage swaps; run 024, not a clean run, passed both configurations and the XOR on run 023's database. The A0 column below is run 025's; the B0 column is run 022's, the last complete sign-off run of B0 from a clean checkout, with runs 024 and 025 noted where they differ.
+Each figure below is run 027's unless the cell names another run. Run 027 rebuilt run 025's A0 to the byte and run 026's B0 to the byte.
 
-| target | limit | A0 (run 025) | B0 (run 022) | source |
+| target | limit | A0 (run 027) | B0 (run 027) | source |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 25 ps uncertainty | slack at least 0 | +20.1 ps; outputs +18.7 ps (300 cells one flavour faster in the final stage; run 022 +14.5 and +4.8 ps) | +13.7 ps (sequence loop 0 into bit 31); outputs +4.6 ps | `slack` |
-| setup at TT and FF, shift mode | slack at least 0 | outputs +109.9 ps at TT and +164.4 ps at FF; other paths +169.6 and +226.7 ps; shift +5.51 ns | +167.5 ps at TT, +227.2 ps at FF (outputs +109.4 and +164.0 ps) | `slack` |
-| hold at SS, TT and FF, func and shift, 8 ps uncertainty | slack at least 0 | +10.5 ps at SS, +12.4 ps at TT, +5.0 ps at FF | +10.8 ps at SS, +5.5 ps at FF | `slack` |
+| clk_core setup at SS, 5% OCV, 25 ps uncertainty | slack at least 0 | outputs +18.7 ps (`read_copy[3]` to `eg1_data[108]`); other paths +20.1 ps | +12.2 ps (sequence loop 0 into bit 31, through the wrap gates); outputs +15.0 ps | `slack` |
+| setup at TT and FF, shift mode | slack at least 0 | +109.9 ps at TT, +164.4 ps at FF; shift +5.51 ns at SS | +112.2 ps at TT, +164.1 ps at FF; shift +5.51 ns at SS | `slack` |
+| hold at SS, TT and FF, func and shift, 8 ps uncertainty | slack at least 0 | +10.5 ps at SS, +12.4 ps at TT, +5.0 ps at FF | +14.2 ps at SS, +10.1 ps at TT, +5.3 ps at FF | `slack` |
 | full fan-out rate, four lanes | at most 5 cycles per event | 4.535 random mix, 4.641 shared drop-copy session, 4.533 self-match | the same on the B bench | `bench`, `test=workload` |
 | report latency, idle and at one event every 5 cycles | at most 11 cycles | 10 idle, 11 over 1,000 rated events; a chained-session stream reaches 13 to 17 (open) | the same | `bench`, goals |
 | die area | at most 44,000 um2 | 43,958 um2 (165.456 x 265.68 um) | the same | goals |
@@ -32,29 +34,28 @@ Run 022 (`runs/022_release_candidate.rst`, clean, `41493a6`) is the last run in 
 | SLVT share | at most 28% of cells | 2.5% (2,057 cells; LVT 7.8%) | 2.5% | own checks |
 | spare cells | at least 2% of cell area, 25 um reach | 2.49%, every core point within 24.0 um | 29 of the spares re-tied | own checks |
 | register clock-pin slew | 60 ps at TT | 57.2 ps | 57.2 ps | `clocks` |
-| port-register skew | 5% of the period (44.4 ps) at every corner | 44.0 ps at SS, 38.5 at TT, 34.8 at FF | 44.0, 38.4, 34.7 ps | `clocks` |
-| slew, capacitance, port buffers | Liberty limits, a buffer at every switching port | no pin over at any corner or mode (worst slew 258.6 ps at SS, limit 320); every port buffered | the same | `electrical` |
-| static IR drop at the workload's power, 2 mW a SRAM | at most 2.5% per rail | 1.60% on VDD, 1.48% on VSS, at 106.3 mW (estimate: typical SRAM views) | the same | `power`, `ir` |
+| port-register skew | 5% of the period (44.4 ps) at every corner | 44.0 ps at SS | 44.0 ps at SS | `clocks` |
+| slew, capacitance, port buffers | Liberty limits, a buffer at every switching port | no pin over at any corner or mode; every port buffered | the same | `electrical` |
+| static IR drop at the workload's power, 2 mW a SRAM | at most 2.5% per rail | 1.60% at 106.3 mW (estimate: typical SRAM views) | 1.60% at 106.3 mW (estimate) | `power`, `ir` |
 | DRC | no class beyond a stock block's | no marker in a judged rule | no marker in a judged rule | `drc` |
-| LVS, routing | no open or short, no router marker | pass, 903,517 um of wire | pass, 904,098 um (run 024 pass; run 025: one M2 short at a held landing) | `lvs`, `routing` |
+| LVS, routing | no open or short, no router marker | pass, 903,517 um of wire | pass, 904,112 um | `lvs`, `routing` |
 | gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 | 24 of 24 on the B bench | `gatesim` |
 | equivalence | final netlist equals the synthesized one | pass | pass against the B RTL's synthesis | `equiv`, `rtl` |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of lines and branches; every mutant in both draws killed | the same on the B RTL | `coverage`, `mutants` |
-| scan shift | every chain shifts | all 16 chains shift without a mismatch | the same, with the flag flop in chain 3 (run 025 too) | `make scan-shift` |
-| four-state reset simulation | no control output unknown after reset | pass on the synthesized and the final netlist | pass on the final netlist (run 025 too) | `make reset-x` |
-| metal-only respin | no cell added, removed, resized or moved; each change within 30 gates | | 0 added, removed, resized, moved; wrap 23 spare cells, flag 6 (run 025 the same) | `frozen`, goals, `flow/b0_eco.tcl` |
-| layout XOR of A0 and B0 | empty on front-end and in-cell layers | | 17 of 18 layers empty, 58 shapes on M1; all 18 identical in runs 023 to 026 | `make b0-xor` |
+| scan shift | every chain shifts | all 16 chains shift without a mismatch | the same, with the flag flop in chain 3 | `make scan-shift` |
+| four-state reset simulation | no control output unknown after reset | pass on the synthesized and the final netlist | pass on the final netlist | `make reset-x` |
+| metal-only respin | no cell added, removed, resized or moved; each change within 30 gates | | 0 added, removed, resized, moved; 56 nets routed again; wrap 23 spare cells, flag 6 | `frozen`, goals, `flow/b0_eco.tcl` |
+| layout XOR of A0 and B0 | empty on front-end and in-cell layers | | all 18 layers identical | `make b0-xor` |
 
-Closed in this pass, on A0: a clean-checkout run of the current flow that passes the sign-off command and its release bars (run 025), with the final stage's threshold-voltage swaps taking setup at SS from +6.3 ps in the flow's own timing to +20.1 ps in the command's. Earlier passes closed B0's layout XOR on M1 with the landing route (runs 023 and 024), A0's setup with the ECO on extracted parasitics and B0's STATUS read path (run 022), the RTL batch (commit `4b6f7e7`, `runs/rtl_freeze.rst`), the power grid's via stacks, clock slew and port skew, hold in every mode and corner, the port buffers and slew, the sign-off netlist simulation with power and static drop, and the B stepping from its RTL patch to a sign-off run of its own.
+Closed in this pass: release 1.0, with both revisions signed off and released from one clean-checkout run (run 027), after run 025's B0 short at a landing held inside a pin was removed by the landing route's clearance from other nets' shapes (`1ef3230`, tried in run 026). Earlier passes closed A0's release bars and the final stage's threshold-voltage swaps (run 025), B0's layout XOR on M1 with the landing route (runs 023 and 024), A0's setup with the ECO on extracted parasitics and B0's STATUS read path (run 022), the RTL batch (commit `4b6f7e7`, `runs/rtl_freeze.rst`), the power grid's via stacks, clock slew and port skew, hold in every mode and corner, the port buffers and slew, the sign-off netlist simulation with power and static drop, and the B stepping from its RTL patch to a sign-off run of its own.
 
 Open, each with its cause in `runs/` or `signoff/pending`:
 
-- release 1.0: B0 must pass its sign-off run, its `--release` run and the layout XOR in one clean-checkout `make signoff` of the flow with the landing clearance (`1ef3230`); run 025 failed B0's LVS on one short and its B0 sign-off run gave no verdict;
-- A0's routes: run 025 repeated run 022's route exactly, and run 023, from the same thread count, did not; the cause was not found, so each figure in the table is that of one route;
 - the report latency on a stream that sends each report to a session holding two drop copies of the previous event (13 to 17 cycles in a scratch testbench, against 11);
 - the placed-cell count against the size estimate of about 50,000;
+- A0's routes: runs 022, 025 and 027 routed alike, and run 023, from the same thread count, did not; the cause was not found;
 - one mutant in `erg_expand.sv` that no start state used by the sign-off command can show (`runs/rtl_freeze.rst`);
-- port skew at SS passes with 0.4 ps of room (run 025: 44.0 ps against 44.4), at `u_egress.g_port[1].g_active.read_pointer_reg`, whose place in the clock tree decides it.
+- port skew at SS passes with 0.4 ps of room (44.0 ps against 44.4 on A0 and B0), at `u_egress.g_port[1].g_active.read_pointer_reg`, whose place in the clock tree decides it.
 
 ## Tools
 
