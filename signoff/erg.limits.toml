@@ -92,6 +92,13 @@ max = 11
 figure = "bench_report_latency_rated_cycles"
 max = 11
 
+# worst first-report latency over the adversarial streams at one full fan-out event every 5 cycles,
+# no bank conflicts: at least each event's first report to a session that took both drop copies of
+# the previous event
+[[goal]]
+figure = "bench_report_latency_chained_cycles"
+max = 11
+
 # outline at 52% utilization, 1:1.6, from the frozen RTL's final routed database (165.7 x 265.1 um)
 [[goal]]
 figure = "die_area_um2"
