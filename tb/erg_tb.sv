@@ -1113,6 +1113,17 @@ module erg_tb;
     return f;
   endfunction
 
+  // chained sessions and their firms
+  int chain_sessions [8];
+  int chain_double [8];
+  int chain_lead [8][2];
+  int chain_tail [8][2];
+  int chain_current = 0;
+
+  // latency streams of the reference model
+  localparam int STREAM_WORDS = 4096;
+  logic [79:0] stream_words [0:STREAM_WORDS-1];
+
   // reference-model vectors
   logic [151:0] model_tables [0:4096];
   logic [767:0] model_events [0:4096];
@@ -1908,7 +1919,282 @@ module erg_tb;
         end
         if (self_interval > 5.0) fail($sformatf("one self-match event every %0.3f cycles, rated at 5", self_interval));
       end
+      chained_latency();
       check_counters();
+    endtask
+
+    // chained-session streams
+    function int pool_session_on(int bank);
+      return bank_sessions[bank][$urandom_range(bank_sessions[bank].size() - 1)];
+    endfunction
+
+    // Two sessions of every bank are chain targets. The other entries of a target's firms take three
+    // different banks, so any two of its firms that the variants pair leave every bank at two messages.
+    task build_chain();
+      for (int i = 0; i < 8; i++) begin
+        int x = bank_sessions[i / 2][i % 2];
+        int rotation = $urandom_range(2);
+        int others [3];
+        for (int k = 0; k < 3; k++) others[k] = (x + 1 + (rotation + k) % 3) % 4;
+        chain_sessions[i] = x;
+        chain_double[i] = fresh_firm();
+        load_firm(chain_double[i], make_subscription(1'b1, x, 1'b1, x));
+        chain_lead[i][0] = fresh_firm();
+        load_firm(chain_lead[i][0], make_subscription(1'b1, x, 1'b1, pool_session_on(others[0])));
+        chain_lead[i][1] = fresh_firm();
+        load_firm(chain_lead[i][1], make_subscription(1'b1, x, 1'b1, pool_session_on(others[1])));
+        chain_tail[i][0] = fresh_firm();
+        load_firm(chain_tail[i][0], make_subscription(1'b1, pool_session_on(others[2]), 1'b1, x));
+        chain_tail[i][1] = fresh_firm();
+        load_firm(chain_tail[i][1], make_subscription(1'b1, pool_session_on(others[0]), 1'b1, x));
+      end
+      quiesce();
+    endtask
+
+    // The buy report goes to the session that took two drop copies of the event before, and this
+    // event sends two drop copies to the next target, from the entries that the variant names.
+    task chained_event(int variant);
+      int counts [4];
+      int target = 0;
+      int buy_firm = 0;
+      int sell_firm = 0;
+      int bank;
+      bit found = 1'b0;
+      for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+        int index = $urandom_range(7);
+        int pick = $urandom_range(1);
+        int copies = 0;
+        target = chain_sessions[index];
+        if (target % 4 == chain_current % 4) continue;
+        case (variant)
+          0: begin
+            buy_firm = chain_double[index];
+            sell_firm = pool_firms[$urandom_range(pool_firms.size() - 1)];
+          end
+          1: begin
+            buy_firm = pool_firms[$urandom_range(pool_firms.size() - 1)];
+            sell_firm = chain_double[index];
+          end
+          2: begin
+            buy_firm = chain_lead[index][pick];
+            sell_firm = chain_lead[index][1 - pick];
+          end
+          3: begin
+            buy_firm = chain_lead[index][pick];
+            sell_firm = chain_tail[index][0];
+          end
+          4: begin
+            buy_firm = chain_tail[index][0];
+            sell_firm = chain_lead[index][pick];
+          end
+          default: begin
+            buy_firm = chain_tail[index][pick];
+            sell_firm = chain_tail[index][1 - pick];
+          end
+        endcase
+        counts = '{0, 0, 0, 0};
+        counts[chain_current % 4]++;
+        for (int entry = 0; entry < 2; entry++) begin
+          logic [9:0] buy_copy = table_subscription[buy_firm][16*entry +: 10];
+          logic [9:0] sell_copy = table_subscription[sell_firm][16*entry +: 10];
+          counts[buy_copy[1:0]]++;
+          counts[sell_copy[1:0]]++;
+          if (int'(buy_copy) == target) copies++;
+          if (int'(sell_copy) == target) copies++;
+        end
+        found = copies == 2 && counts[0] <= 2 && counts[1] <= 2 && counts[2] <= 2 && counts[3] <= 2;
+      end
+      if (!found) begin
+        fail($sformatf("bench: no chained event from session 0x%03h without a bank conflict", chain_current));
+        return;
+      end
+      do bank = $urandom_range(3); while (counts[bank] >= 2);
+      push_event(chain_current, buy_firm, pool_session_on(bank), sell_firm, $urandom_range(7));
+      chain_current = target;
+    endtask
+
+    function string chain_label(int variant);
+      case (variant)
+        0: return "the buy firm's entries 0 and 1";
+        1: return "the sell firm's entries 0 and 1";
+        2: return "buy firm's entry 0 and sell firm's entry 0";
+        3: return "buy firm's entry 0 and sell firm's entry 1";
+        4: return "buy firm's entry 1 and sell firm's entry 0";
+        5: return "buy firm's entry 1 and sell firm's entry 1";
+        default: return "every pair at random";
+      endcase
+    endfunction
+
+    // Events are offered every 5 cycles. Each stream starts on a drained block, so the events of the
+    // warm-up, whose reports meet no chain yet, are left out.
+    task chained_run(int variant, int events, output int worst);
+      string       label = chain_label(variant);
+      int          warmup = 10;
+      int unsigned first = next_event;
+      int          backlog = 0;
+      int          shortfall = 0;
+      int          measured;
+      longint      span;
+      real         interval;
+      chain_current = chain_sessions[$urandom_range(7)];
+      for (int i = 0; i < events; i++) begin
+        chained_event(variant < 6 ? variant : $urandom_range(5));
+        wait_cycles(5);
+        if (i >= warmup && in_queue.size() > backlog) backlog = in_queue.size();
+      end
+      drain();
+      if (next_event - first != events) fail($sformatf("bench: chained stream took %0d of %0d events", next_event - first, events));
+      for (int i = 0; i < events; i++) begin
+        int r = ring(first + i);
+        if (event_sent[r] != 6 || !event_conflict_free[r]) shortfall++;
+      end
+      span = event_descriptor_cycle[ring(first + events - 1)] - event_descriptor_cycle[ring(first + warmup)];
+      interval = real'(span) / real'(events - 1 - warmup);
+      worst = latency_over(first + warmup, events - warmup, measured);
+      $display("workload: chained, %s: worst report latency %0d cycles over %0d events, one taken every %0.3f cycles, input backlog at most %0d beats",
+               label, worst, measured, interval, backlog);
+      if (shortfall > 0) fail($sformatf("bench: %0d chained events (%s) lack full fan-out or meet a bank conflict", shortfall, label));
+      if (measured != events - warmup) fail($sformatf("bench: chained latency (%s) measured on %0d of %0d events", label, measured, events - warmup));
+      if (interval > 5.01 || backlog > 3) begin
+        fail($sformatf("chained stream (%s): full fan-out events offered every 5 cycles taken every %0.3f cycles with %0d beats waiting",
+                       label, interval, backlog));
+      end
+    endtask
+
+    // Streams of one file often share their firms, so a word already in the table is not written again.
+    task set_subscription(int firm, logic [63:0] word);
+      if (!firm_loaded[firm]) load_firm(firm, word);
+      else if (table_subscription[firm] != word) table_write(TABLE_SUBSCRIPTION, firm, {64'h0, word});
+    endtask
+
+    task enable_session(int session);
+      if (!session_loaded[session] || !session_enabled(10'(session))) load_session(session, 1'b1);
+    endtask
+
+    // one stream of the file: its firms' subscription words, then its events at its own spacing
+    task replay_stream(int base, output int worst);
+      logic [79:0] header = stream_words[base];
+      int          index = int'(header[71:64]);
+      int          model_worst = int'(header[63:56]);
+      int          spacing = int'(header[55:48]);
+      int          firm_count = int'(header[47:32]);
+      int          event_count = int'(header[31:16]);
+      bit          listed [256] = '{default: 0};
+      int unsigned first;
+      int          conflicts = 0;
+      int          measured;
+      longint      span;
+      real         interval = 0.0;
+      worst = -1;
+
+      for (int i = 1; i <= firm_count; i++) begin
+        logic [79:0] word = stream_words[base + i];
+        for (int entry = 0; entry < 2; entry++) begin
+          if (word[16*entry + 15]) enable_session(int'(word[16*entry +: 10]));
+        end
+        set_subscription(int'(word[71:64]), word[63:0]);
+        listed[word[71:64]] = 1'b1;
+      end
+      for (int i = 1; i <= event_count; i++) begin
+        logic [79:0] word = stream_words[base + firm_count + i];
+        if (!listed[word[17:10]] || !listed[word[35:28]]) begin
+          fail($sformatf("latency stream %0d: event %0d names a firm without a subscription word in the stream", index, i - 1));
+          return;
+        end
+        enable_session(int'(word[9:0]));
+        enable_session(int'(word[27:18]));
+      end
+      quiesce();
+
+      first = next_event;
+      for (int i = 1; i <= event_count; i++) begin
+        logic [79:0] word = stream_words[base + firm_count + i];
+        push_event(int'(word[9:0]), int'(word[17:10]), int'(word[27:18]), int'(word[35:28]), int'(word[38:36]));
+        wait_cycles(spacing);
+      end
+      drain();
+      if (next_event - first != event_count) fail($sformatf("bench: latency stream %0d took %0d of %0d events", index, next_event - first, event_count));
+      for (int i = 0; i < event_count; i++) if (!event_conflict_free[ring(first + i)]) conflicts++;
+      if (event_count > 1) begin
+        span = event_descriptor_cycle[ring(first + event_count - 1)] - event_descriptor_cycle[ring(first)];
+        interval = real'(span) / real'(event_count - 1);
+      end
+      worst = latency_over(first, event_count, measured);
+      $display("workload: latency stream %0d, %0d events offered every %0d cycles: worst report latency %0d cycles, reference model %0d, one taken every %0.3f cycles",
+               index, event_count, spacing, worst, model_worst, interval);
+      if (conflicts > 0) fail($sformatf("latency stream %0d: %0d events meet a bank conflict", index, conflicts));
+      if (measured != event_count) fail($sformatf("bench: latency stream %0d measured on %0d of %0d events", index, measured, event_count));
+    endtask
+
+    task replay_streams(output int worst);
+      int fd;
+      int base = 0;
+      int streams = 0;
+      int events = 0;
+      worst = -1;
+      fd = $fopen("tests/cases/latency_streams.hex", "r");
+      if (fd == 0) begin
+        fail("latency streams: tests/cases/latency_streams.hex is missing");
+        return;
+      end
+      $fclose(fd);
+      foreach (stream_words[i]) stream_words[i] = '0;
+      $readmemh("tests/cases/latency_streams.hex", stream_words);
+
+      // records are checked before any stream runs
+      forever begin
+        logic [79:0] header = stream_words[base];
+        int          firm_count = int'(header[47:32]);
+        int          event_count = int'(header[31:16]);
+        if (header[79:72] == 8'hff && streams > 0) break;
+        if (header[79:72] != 8'ha1 && streams == 0) begin
+          fail("latency streams: tests/cases/latency_streams.hex holds no stream");
+          return;
+        end
+        if (header[79:72] != 8'ha1) begin
+          fail($sformatf("latency streams: word %0d is %020h, where a stream header or the end is expected", base, header));
+          return;
+        end
+        streams++;
+        events += event_count;
+        if (streams > 8 || events > 2000 || event_count == 0 || base + firm_count + event_count + 1 >= STREAM_WORDS) begin
+          fail($sformatf("latency streams: stream %0d is out of range with %0d firms and %0d events", streams - 1, firm_count, event_count));
+          return;
+        end
+        for (int i = 1; i <= firm_count + event_count; i++) begin
+          logic [7:0] expected = (i <= firm_count) ? 8'hf1 : 8'he1;
+          if (stream_words[base + i][79:72] != expected) begin
+            fail($sformatf("latency streams: word %0d is %020h, where a record tagged %02h is expected", base + i, stream_words[base + i], expected));
+            return;
+          end
+        end
+        base += 1 + firm_count + event_count;
+      end
+
+      base = 0;
+      while (stream_words[base][79:72] == 8'ha1) begin
+        int stream_worst;
+        replay_stream(base, stream_worst);
+        if (stream_worst > worst) worst = stream_worst;
+        base += 1 + int'(stream_words[base][47:32]) + int'(stream_words[base][31:16]);
+      end
+    endtask
+
+    task chained_latency();
+      int worst = -1;
+      build_chain();
+      for (int variant = 0; variant < 7; variant++) begin
+        int variant_worst;
+        chained_run(variant, 120, variant_worst);
+        if (variant_worst > worst) worst = variant_worst;
+      end
+      begin
+        int stream_worst;
+        replay_streams(stream_worst);
+        if (stream_worst > worst) worst = stream_worst;
+      end
+      $display("FIGURE report_latency_chained_cycles %0d", worst);
+      if (worst > 11) fail($sformatf("report latency %0d cycles on the chained-session streams at one full fan-out event every 5 cycles, limit 11", worst));
     endtask
 
     // fan-out cases
