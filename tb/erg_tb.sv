@@ -2061,16 +2061,6 @@ module erg_tb;
       end
     endtask
 
-    // Streams of one file often share their firms, so a word already in the table is not written again.
-    task set_subscription(int firm, logic [63:0] word);
-      if (!firm_loaded[firm]) load_firm(firm, word);
-      else if (table_subscription[firm] != word) table_write(TABLE_SUBSCRIPTION, firm, {64'h0, word});
-    endtask
-
-    task enable_session(int session);
-      if (!session_loaded[session] || !session_enabled(10'(session))) load_session(session, 1'b1);
-    endtask
-
     // one stream of the file: its firms' subscription words, then its events at its own spacing
     task replay_stream(int base, output int worst);
       logic [79:0] header = stream_words[base];
@@ -2080,6 +2070,11 @@ module erg_tb;
       int          firm_count = int'(header[47:32]);
       int          event_count = int'(header[31:16]);
       bit          listed [256] = '{default: 0};
+      bit          named [1024] = '{default: 0};
+      bit          fresh [256] = '{default: 0};
+      int          sessions [$];
+      logic [127:0] template_word = random_template(1'b1);
+      logic [63:0] fee_word = {$urandom(), $urandom()};
       int unsigned first;
       int          conflicts = 0;
       int          measured;
@@ -2087,13 +2082,11 @@ module erg_tb;
       real         interval = 0.0;
       worst = -1;
 
+      // sessions and firms of the stream
       for (int i = 1; i <= firm_count; i++) begin
         logic [79:0] word = stream_words[base + i];
-        for (int entry = 0; entry < 2; entry++) begin
-          if (word[16*entry + 15]) enable_session(int'(word[16*entry +: 10]));
-        end
-        set_subscription(int'(word[71:64]), word[63:0]);
         listed[word[71:64]] = 1'b1;
+        for (int entry = 0; entry < 2; entry++) if (word[16*entry + 15]) named[word[16*entry +: 10]] = 1'b1;
       end
       for (int i = 1; i <= event_count; i++) begin
         logic [79:0] word = stream_words[base + firm_count + i];
@@ -2101,8 +2094,29 @@ module erg_tb;
           fail($sformatf("latency stream %0d: event %0d names a firm without a subscription word in the stream", index, i - 1));
           return;
         end
-        enable_session(int'(word[9:0]));
-        enable_session(int'(word[27:18]));
+        named[word[9:0]] = 1'b1;
+        named[word[27:18]] = 1'b1;
+      end
+      for (int s = 0; s < 1024; s++) begin
+        if (named[s] && (!session_loaded[s] || !session_enabled(10'(s)))) sessions.push_back(s);
+      end
+
+      // Sessions and firms new to the bench share one template and one fee word, so the staging word
+      // is written once and most table writes cost only the index and the command.
+      foreach (sessions[i]) table_write(TABLE_SEQUENCE, sessions[i], {96'h0, $urandom()});
+      foreach (sessions[i]) table_write(TABLE_TEMPLATE, sessions[i], template_word);
+      for (int i = 1; i <= firm_count; i++) begin
+        int firm = int'(stream_words[base + i][71:64]);
+        if (!firm_loaded[firm]) begin
+          fresh[firm] = 1'b1;
+          table_write(TABLE_FEE, firm, {64'h0, fee_word});
+        end
+      end
+      for (int i = 1; i <= firm_count; i++) begin
+        int firm = int'(stream_words[base + i][71:64]);
+        if (fresh[firm] || table_subscription[firm] != stream_words[base + i][63:0]) begin
+          table_write(TABLE_SUBSCRIPTION, firm, {64'h0, stream_words[base + i][63:0]});
+        end
       end
       quiesce();
 
