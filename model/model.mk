@@ -34,3 +34,17 @@ model: $(MODEL_DIR)/bank $(MODEL_DIR)/messages $(MODEL_DIR)/messages_split
 	  grep -q "No error found" $(MODEL_DIR)/$$m.log || { echo "FAIL $$m"; exit 1; }; \
 	  grep "states, " $(MODEL_DIR)/$$m.log; \
 	done
+
+# latency streams of the testbench, from the seeded search of the block model
+STREAM_PROCESSES ?= 3
+
+.PHONY: model-streams model-streams-check
+
+model-streams:
+	python3 model/gen_streams.py --processes $(STREAM_PROCESSES)
+
+# the whole search again, compared with the committed file
+model-streams-check:
+	@mkdir -p $(MODEL_DIR)
+	python3 model/gen_streams.py --processes $(STREAM_PROCESSES) --out $(MODEL_DIR)/latency_streams.hex
+	cmp tests/cases/latency_streams.hex $(MODEL_DIR)/latency_streams.hex

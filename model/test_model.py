@@ -8,9 +8,11 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import erg_model as model
+import gen_streams
 import gen_vectors
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+STREAMS = os.environ.get("LATENCY_STREAMS", os.path.join(CASES, "latency_streams.hex"))
 
 
 def template(sender, target, enabled=True):
@@ -295,3 +297,58 @@ def test_dispatch_and_output_rules(mix, lanes, ready):
         assert len(pushed) <= 2
         assert not pushed & pushed_before
         pushed_before = pushed
+
+
+# latency streams
+
+def test_latency_streams_parse():
+    with open(STREAMS) as handle:
+        assert handle.readline().startswith("// written by model/gen_streams.py")
+    streams = gen_streams.read_streams(STREAMS)
+    assert 1 <= len(streams) <= gen_streams.MAX_STREAMS
+    assert sum(len(entry["stream"].events) for entry in streams) <= gen_streams.MAX_EVENTS
+    assert [entry["number"] for entry in streams] == list(range(len(streams)))
+    for entry in streams:
+        stream = entry["stream"]
+        assert entry["spacing"] == gen_streams.SPACING
+        assert entry["reserved"] == 0
+        assert stream.events
+        used = {firm for event in stream.events for firm in (event[1], event[3])}
+        assert set(stream.firms) == used
+
+
+def test_latency_streams_full_fan_out_without_conflicts():
+    for entry in gen_streams.read_streams(STREAMS):
+        assert gen_streams.problems(entry["stream"]) == [], "stream %d" % entry["number"]
+
+
+def test_latency_streams_model_figures():
+    for entry in gen_streams.read_streams(STREAMS):
+        figures = gen_streams.latencies(entry["stream"], entry["spacing"])
+        assert figures[-1] == max(figures) == entry["latency"], "stream %d" % entry["number"]
+
+
+def test_stream_checker_finds_bad_events(tmp_path):
+    conflict = gen_streams.Stream({0: (0x004, 0x008), 1: (0x001, 0x002)},
+                                  [(0, 1, 0x003, 0, 0x00C)])
+    short = gen_streams.Stream({0: (0x004,), 1: (0x001, 0x002)}, [(0, 1, 0x003, 0, 0x00D)])
+    path = tmp_path / "bad.hex"
+    gen_streams.write_file(str(path), 1, [
+        {"label": "conflict", "worst": 10, "origin": "hand", "window": conflict},
+        {"label": "one copy", "worst": 10, "origin": "hand", "window": short}])
+    streams = gen_streams.read_streams(str(path))
+    assert gen_streams.problems(streams[0]["stream"]) == [
+        "event 0: bank conflict, 3 messages on bank 0"]
+    assert gen_streams.problems(streams[1]["stream"]) == [
+        "event 0: firm 0 has fewer than two subscriptions"]
+
+
+def test_latency_streams_regenerate(tmp_path):
+    old_argv = sys.argv
+    sys.argv = ["gen_streams.py", "--replay", STREAMS, "--out", str(tmp_path / "streams.hex")]
+    try:
+        gen_streams.main()
+    finally:
+        sys.argv = old_argv
+    with open(STREAMS) as handle:
+        assert handle.read() == (tmp_path / "streams.hex").read_text()
