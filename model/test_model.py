@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import erg_model as model
 import gen_streams
 import gen_vectors
+import trace as message_trace
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 STREAMS = os.environ.get("LATENCY_STREAMS", os.path.join(CASES, "latency_streams.hex"))
@@ -352,3 +353,16 @@ def test_latency_streams_regenerate(tmp_path):
         sys.argv = old_argv
     with open(STREAMS) as handle:
         assert handle.read() == (tmp_path / "streams.hex").read_text()
+
+
+def test_trace_of_an_idle_event():
+    tables, events = model.make_mix("repeated", 1)
+    block = message_trace.TracedBlock(tables, events, 4)
+    block.run()
+    record = block.records[(0, 0)]
+    edges = {column: edge - block.accepted[0] for column, edge in record.edges.items()}
+    assert edges == {"push": 4, "issue": 5, "loop": 6, "lane": 7, "build": 8, "out": 9,
+                     "permit": 6, "port": 10}
+    assert record.waits == []
+    assert [wait[1] for wait in block.records[(0, 1)].waits] == [
+        "expansion: sell firm's fee word not read yet"]
