@@ -240,7 +240,7 @@ Egress
 
 Each port carries whole messages. A beat is transferred on a rising edge at which ``eg{p}_valid`` and ``eg{p}_ready`` are both high. The block holds ``eg{p}_data``, ``eg{p}_first``, ``eg{p}_last`` and ``eg{p}_session`` stable while ``eg{p}_valid`` is high and ``eg{p}_ready`` is low, and drops ``eg{p}_valid`` only after a transfer or for a core reset. The three beats of a message leave in order on one port, with ``eg{p}_first`` on the first and ``eg{p}_last`` on the third, and no beat of another message comes between them on that port. ``eg{p}_valid`` can be low between the beats of a message.
 
-Any message can leave on any port. The order of messages to different sessions is free. For each session, first beats are transferred in MsgSeqNum order: a message starts only after the first beat of the session's previous message has been transferred. The next message of a session can therefore start on another port while the previous one is still in progress, and the transmit engines must order a session's messages by MsgSeqNum. ``eg{p}_ready`` can be held low for any time. No message is lost by back-pressure, and the block stops taking events when its queues are full.
+Any message can leave on any port. The order of messages to different sessions is free. For each session, first beats are transferred in MsgSeqNum order: a message starts only after the first beat of the session's previous message has been transferred, at the earliest on the next edge. The next message of a session can therefore start on another port while the previous one is still in progress, and the transmit engines must order a session's messages by MsgSeqNum. A port can hold a first beat with ``eg{p}_valid`` low until the session's previous first beat has been transferred on another port. ``eg{p}_ready`` can be held low for any time. No message is lost by back-pressure, and the block stops taking events when its queues are full.
 
 Feed pass-through
 -----------------
@@ -423,4 +423,4 @@ Throughput and latency
 
 The block takes one event with full fan-out (six messages) every 5 ``clk_core`` cycles in steady state with four lanes, when all egress ports are ready and no bank conflict occurs. A bank conflict is an event that puts three or more messages on one sequence bank (session bits [1:0]), since each message costs a read and a write and a bank serves five accesses in five cycles. Events with fewer messages are taken at least as fast.
 
-The report latency is at most 11 cycles. It is counted from the edge at which the descriptor beat is transferred, with the body beats following on the next two edges, to the edge after which ``eg{p}_valid`` first shows the first beat of that event's first report, on a block that holds no other event, with every egress port ready. The limit also holds at one full fan-out event every 5 cycles without bank conflicts on the testbench's rated stream, whose sessions and firms are drawn at random. A stream that sends each event's first report to a session that took two drop copies of the previous event can make that report wait at the start rule, because a session's first beats are at least two edges apart, and such streams were seen to reach 13 to 17 cycles.
+The report latency is at most 11 cycles. It is counted from the edge at which the descriptor beat is transferred, with the body beats following on the next two edges, to the edge after which ``eg{p}_valid`` first shows the first beat of that event's first report, on a block that holds no other event, with every egress port ready. The limit also holds at one full fan-out event every 5 cycles without bank conflicts, on the testbench's rated stream, whose sessions and firms are drawn at random, and on its adversarial streams, in which each event's first report goes to a session that took two drop copies of the previous event.

@@ -121,7 +121,7 @@ The report latency is therefore 10 cycles against the limit of 11. Expansion wai
 
 Expansion forms requests in creation order, two a cycle: the buy report in the cycle after the take, the sell report and the buy firm's first drop copy in the next, and the sell firm's drop copies in the third. The buy firm's second drop copy joins the second cycle as a third request when the buy firm's two drop copies are on different banks, and otherwise follows in the third. A bank request queue then takes at most two requests a cycle, and a full fan-out event occupies expansion for three cycles, or four when the buy firm's copies share a bank.
 
-At the rated load a report can wait at the start rule, because a session's first beats are at least two edges apart. A report whose session holds two drop copies of the previous event starts in time only if the first of them starts by edge 8 of the report's event, and the early request of the buy firm's second copy gives that chain one cycle of margin. The testbench's rated run (1,000 full fan-out events at one every 5 cycles without bank conflicts) measures at most 11 cycles. The reference model still shows one event at 12 cycles in 9,600 on its own rated stream, where the buy firm's copies share a bank and dispatch takes the copy a cycle late. A stream built so that every report's session took two drop copies of the previous event reached 13 to 17 cycles in a scratch testbench, so the limit is not met for every stream without bank conflicts (an open item).
+At the rated load a report can wait for the earlier messages of its session. Its first beat enters the port buffer as soon as it reaches the port, and is shown there at the earliest one edge after the first beat of the session's previous message has left its port (see Tracking and order). A report whose session took two drop copies of the previous event, in the worst case the last two requests of that event, therefore waits only while those copies are late on their ports. The testbench's workload run measures 10 cycles at one full fan-out event every 5 cycles on its rated stream, on chained-session streams that send each event's first report to a session that took two drop copies of the previous event in every pair of copy positions, and on the reference model's worst streams without bank conflicts (run 028).
 
 Full fan-out is six messages, or 18 beats, per event. Each lane builds one beat a cycle and each port takes one beat a cycle, so four lanes carry one event every 5 cycles at 90% load. Each sequence bank has one port and a message costs a read and a write on it, so an event needs 12 bank accesses against 20 bank cycles in five cycles. The subscription and fee tables take two reads per event each.
 
@@ -176,17 +176,21 @@ The SRAM figure rests on the typical-only view and is an estimate.
 Tracking and order
 ~~~~~~~~~~~~~~~~~~
 
-A message takes a tracking entry of its bank in the loop stage and keeps it until the last beat of the message is transferred. The entry holds the session, the number, a started bit and a mask of the older entries of the same bank that hold the same session and have not started. Every message of one session lives in one bank, so that mask covers all of the session's older messages. Egress may take the first beat of a message into a port buffer only when the mask of its entry is empty, and reports each first beat and each last beat transferred. The permission is registered, so it lags the starts by a cycle, which only delays a start.
+A message takes a tracking entry of its bank in the loop stage and keeps it until the last beat of the message is transferred. The entry holds the session, the number, a started bit, a newest bit, and the index of the session's previous message with a wait bit. Every message of one session lives in one bank. The newest bit marks the session's latest message in the bank, and a message that takes an entry names the entry with its session's newest bit as its previous message. Its wait bit is set if that message's first beat has not yet been transferred, and clears when egress reports that transfer. Egress reports each first beat and each last beat transferred, a cycle after the transfer.
+
+A lane's first beat enters its port buffer without waiting for permission. If its wait bit is set, and the previous message's first beat is neither reported transferred in this cycle nor leaving now, the port entry takes the previous message's tag and a wait flag. The flag holds ``eg{p}_valid`` low while that entry is shown, and clears at the edge at which a first beat with that tag is transferred on any port, so the waiting beat can leave on the next edge. A session's first beats are therefore transferred in number order, never two on one edge, and at best on consecutive edges.
+
+No wait can deadlock. Lanes are filled in dispatch order, which keeps each session's number order, and with four lanes each port takes from one lane, so every beat ahead of the earliest waiting message in its lane and port was dispatched before it and does not wait. With five lanes, lanes 0 and 4 share port 0, where a waiting beat could hold the port against the message that it waits for, so port 0 takes a first beat only when its previous message's first beat has already been transferred.
 
 Dispatch
 ~~~~~~~~
 
-Numbered messages leave each bank through a two-entry result queue. Dispatch takes up to two messages a cycle from the result queues, in rotating order of banks, and gives them to the two open lanes that hold the fewest beats, the lower index first on a tie. A lane counts three beats for each descriptor pushed and one less for each beat that leaves its output register, so a lane about to finish a message ranks ahead of one that has just started. The count is registered and is at most 11 (a message in the build stage, two output entries and two queued descriptors). Dispatch decides a cycle ahead, from registered state that counts the message in each bank's loop stage, and registers a one-hot bank select for each lane, so that the late decision reaches only the push and valid bits. A push whose message turns out to be dropped is cancelled, and a lane pushed in one cycle is not chosen in the next. Messages of one session come from one bank's queue in order and go into lane queues in order, and the start rule keeps their order on the ports.
+Numbered messages leave each bank through a two-entry result queue. Dispatch takes up to two messages a cycle from the result queues, in rotating order of banks, and gives them to the two open lanes that hold the fewest beats, the lower index first on a tie. A lane counts three beats for each descriptor pushed and one less for each beat that leaves its output register, so a lane about to finish a message ranks ahead of one that has just started. The count is registered and is at most 11 (a message in the build stage, two output entries and two queued descriptors). Dispatch decides a cycle ahead, from registered state that counts the message in each bank's loop stage, and registers a one-hot bank select for each lane, so that the late decision reaches only the push and valid bits. A push whose message turns out to be dropped is cancelled, and a lane pushed in one cycle is not chosen in the next. Messages of one session come from one bank's queue in order and go into lane queues in order, and the wait flags of the port entries keep their order on the ports.
 
 Lanes
 ~~~~~
 
-A lane holds a queue of two message descriptors and builds one beat a cycle into a two-entry output buffer. The build stage advances only while the registered state of the buffer shows room, so the lane's output ready, which egress forms from the start rule, reaches the buffer's valid flags, read selects and output framing flops but no clock gate. The data waits in two entries behind a read select, and the framing fields (first, last, session and tag) move through a second register into the output register, so that the start rule begins at a flop. While the port takes every beat, a lane delivers one beat a cycle.
+A lane holds a queue of two message descriptors and builds one beat a cycle into a two-entry output buffer. The build stage advances only while the registered state of the buffer shows room, so the lane's output ready, which egress forms from the port buffer's registered full flag, reaches the buffer's valid flags, read selects and output framing flops but no clock gate. The data waits in two entries behind a read select, and the framing fields (first, last, session and tag) move through a second register into the output register, so that the wait check in egress begins at a flop. While the port takes every beat, a lane delivers one beat a cycle.
 
 For each beat the lane selects a 44-byte window of the slot's body, starting at body byte 32b - 31 for beat b. It then shifts the window down by 12 minus the offset index, first by 0, 4, 8 or 12 bytes and then by 0 to 3 bytes, each step a one-hot four-input select. The header bytes are formed in the stage before. Each select is registered in copies that are placed with the bytes they drive.
 
@@ -214,7 +218,7 @@ The body byte sum is formed once per event in ingress, so the lane adds only the
 Egress
 ~~~~~~
 
-Each egress port holds a buffer of two entries. A beat accepted from a lane is written into the entry named by the write pointer, behind that entry's own clock gate, which is enabled by the write alone. The port shows the entry named by the read pointer through one 2:1 select, and ``eg{p}_valid`` is the buffer's filled flag. A transfer advances the read pointer. ``eg{p}_ready`` reaches only the read pointer, the filled and full flags and the start and finish pulses, and never a clock gate's enable or a data flop. ``lane_ready`` is formed from the registered full flag and the start permission alone. A port therefore takes one beat a cycle while ``eg{p}_ready`` is held high, and a beat taken from a lane is shown on the port in the next cycle. While the port is not ready the buffer fills with two beats and the lane waits.
+Each egress port holds a buffer of two entries. A beat accepted from a lane is written into the entry named by the write pointer, behind that entry's own clock gate, which is enabled by the write alone. The port shows the entry named by the read pointer through one 2:1 select, and ``eg{p}_valid`` is the buffer's filled flag, held low while the entry shown is a first beat that waits for the session's previous first beat (see Tracking and order). A transfer advances the read pointer. ``eg{p}_ready`` reaches only the read pointer, the filled and full flags, the start and finish pulses and the wait flags of the eight port entries, and never a clock gate's enable or a data flop. ``lane_ready`` is formed from the registered full flag alone, and with five lanes at port 0 also from the wait bit of the lane's first beat. A port therefore takes one beat a cycle while ``eg{p}_ready`` is held high, and a beat taken from a lane is shown on the port in the next cycle unless it waits. While the port is not ready the buffer fills with two beats and the lane waits.
 
 .. list-table:: Port buffer registers, for each port
    :header-rows: 1
@@ -231,6 +235,14 @@ Each egress port holds a buffer of two entries. A beat accepted from a lane is w
      - 2 x 2
      - yes
      - on a write to the entry
+   * - entry wait flag
+     - 2 x 1
+     - yes
+     - on a write to the entry, and cleared by the transfer that it waits for
+   * - entry wait tag
+     - 2 x 5
+     - no
+     - on a write to the entry, behind its clock gate
    * - write pointer, read pointer
      - 1 each
      - yes
@@ -239,16 +251,20 @@ Each egress port holds a buffer of two entries. A beat accepted from a lane is w
      - 2
      - yes
      - every cycle
-   * - start and finish pulses
-     - 2
+   * - entry, start and finish pulses
+     - 3
      - no
      - every cycle
+   * - entry tag
+     - 5
+     - no
+     - on every beat taken
    * - report tag
      - 5
      - no
      - while the buffer holds a beat
 
-The framing bits of both entries are reset, so ``eg{p}_first`` and ``eg{p}_last`` are known while the port is idle. The start and finish pulses are registered from the transfer and the framing bits of the entry shown, a cycle after the transfer. They are not reset, because a transfer on the edge at which a core reset acts must still be reported. With five lanes, port 0 takes whole messages from lanes 0 and 4 in turn.
+The framing bits of both entries are reset, so ``eg{p}_first`` and ``eg{p}_last`` are known while the port is idle. The start and finish pulses are registered from the transfer and the framing bits of the entry shown, a cycle after the transfer, and the entry pulse and tag from a first beat taken into the buffer. They are not reset, because a transfer on the edge at which a core reset acts must still be reported. With five lanes, port 0 takes whole messages from lanes 0 and 4 in turn.
 
 Reset behaviour
 ---------------

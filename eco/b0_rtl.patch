@@ -49,7 +49,7 @@ B stepping: sequence wrap to 1 and STATUS.DEAD_SUBSCRIPTION
        TABLE_DATA1_ADDR:   read_word = staging[1];
 --- a/rtl/erg_seq_bank.sv
 +++ b/rtl/erg_seq_bank.sv
-@@ -307,6 +307,7 @@
+@@ -306,6 +306,7 @@
    logic [5:0][30:0]   span;
    logic [31:0]        carry;
    (* keep *) logic    seq_carry31;
@@ -57,7 +57,7 @@ B stepping: sequence wrap to 1 and STATUS.DEAD_SUBSCRIPTION
    logic [31:0]        incremented;
    logic [31:0]        unchanged;
    logic               session_enabled;
-@@ -346,7 +347,11 @@
+@@ -345,7 +346,11 @@
  
    assign seq_carry31 = span[4][30] & span[4][14];
    assign carry       = {seq_carry31, span[5][29:0], 1'b1};

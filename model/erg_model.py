@@ -159,6 +159,7 @@ class Message:
         self.entry = None
         self.visible = None
         self.started = None
+        self.previous = None
 
     @property
     def bank(self):
@@ -358,8 +359,10 @@ class Slot:
 
 class Block:
     def __init__(self, tables, events, lanes=4, wrap_to=0, ready=None, start_lag=1,
-                 slots=SLOTS, spacing=0):
+                 slots=SLOTS, spacing=0, start_rule="wait"):
         self.tables = tables.copy()
+        self.start_rule = start_rule
+        self.newest = {}
         self.events = events
         self.spacing = spacing
         self.ready = ready or (lambda port, cycle: True)
@@ -409,6 +412,19 @@ class Block:
             assert self.cycle < limit, "no progress by cycle %d" % self.cycle
         return self.delivered
 
+    # With the wait rule a first beat enters its port at once and leaves at least an edge after
+    # the first beat of the session's previous message has left.
+    def may_send(self, beat, edge):
+        message, index = beat
+        if self.start_rule != "wait" or index != 0 or message.previous is None:
+            return True
+        return message.previous.started is not None and message.previous.started < edge
+
+    def permitted(self, message, shared):
+        if self.start_rule == "transfer":
+            return self.banks[message.bank].permitted(message)
+        return not shared or message.previous is None or message.previous.started is not None
+
     def select_lane(self, port):
         if port.owner is not None:
             lane = self.lanes[port.owner]
@@ -418,7 +434,7 @@ class Block:
             output = self.lanes[lane_index].output
             if output and output[0][1] == 0:
                 message = output[0][0]
-                if self.banks[message.bank].permitted(message):
+                if self.permitted(message, len(port.lanes) > 1):
                     waiting.append(lane_index)
         if not waiting:
             return None
@@ -429,7 +445,8 @@ class Block:
         edge = cycle + 1
 
         # port transfers and loads
-        transfers = [port.main if port.main is not None and self.ready(number, cycle) else None
+        transfers = [port.main if port.main is not None and self.ready(number, cycle)
+                     and self.may_send(port.main, edge) else None
                      for number, port in enumerate(self.ports)]
         loads = [None] * PORTS
         for number, port in enumerate(self.ports):
@@ -505,10 +522,14 @@ class Block:
         self.count_full("tracking entries", any(bank.held() == TRACKING_ENTRIES for bank in self.banks))
         self.count_full("result queue", any(len(bank.results) == RESULT_DEPTH for bank in self.banks))
         self.count_full("lane queues", all(len(lane.queue) == LANE_DEPTH for lane in self.lanes))
-        self.count_full("start blocked", any(
-            lane.output and lane.output[0][1] == 0
-            and not self.banks[lane.output[0][0].bank].permitted(lane.output[0][0])
-            for lane in self.lanes))
+        if self.start_rule == "wait":
+            self.count_full("start blocked", any(
+                port.main is not None and not self.may_send(port.main, edge) for port in self.ports))
+        else:
+            self.count_full("start blocked", any(
+                lane.output and lane.output[0][1] == 0
+                and not self.banks[lane.output[0][0].bank].permitted(lane.output[0][0])
+                for lane in self.lanes))
 
         # edge: ports
         for number, port in enumerate(self.ports):
@@ -586,6 +607,8 @@ class Block:
                 bank.push_write_back(message.row, following)
                 if bank.issue["enabled"]:
                     message.sequence = value
+                    message.previous = self.newest.get(message.session)
+                    self.newest[message.session] = message
                     message.data = build_message(bank.issue["template"], value, message.fee,
                                                  message.side, message.copy,
                                                  self.events[message.event].body)
@@ -654,19 +677,27 @@ def report_latency(block):
             current = first_report.get(message.event)
             if current is None or message.position < current.position:
                 first_report[message.event] = message
-    return {event: message.visible - block.accepted[event]
+    return {event: shown(block, message) - block.accepted[event]
             for event, message in first_report.items()}
 
 
-def measure(tables, events, lanes, wrap_to=0, ready=None, start_lag=1, slots=SLOTS, spacing=5):
-    block = Block(tables, events, lanes, wrap_to, ready, start_lag, slots)
+# a first beat that waits in its port is shown from the edge at which the previous one leaves
+def shown(block, message):
+    if block.start_rule == "wait" and message.previous is not None:
+        return max(message.visible, message.previous.started)
+    return message.visible
+
+
+def measure(tables, events, lanes, wrap_to=0, ready=None, start_lag=1, slots=SLOTS, spacing=5,
+            start_rule="wait"):
+    block = Block(tables, events, lanes, wrap_to, ready, start_lag, slots, 0, start_rule)
     delivered = block.run()
     count = len(events)
     low = count // 4
     high = 3 * count // 4
     interval = (block.accepted[high] - block.accepted[low]) / (high - low)
 
-    paced = Block(tables, events, lanes, wrap_to, ready, start_lag, slots, spacing)
+    paced = Block(tables, events, lanes, wrap_to, ready, start_lag, slots, spacing, start_rule)
     paced.run()
     loaded = report_latency(paced)
     latencies = [loaded[event] for event in range(low, high) if event in loaded]
@@ -674,7 +705,7 @@ def measure(tables, events, lanes, wrap_to=0, ready=None, start_lag=1, slots=SLO
     single_event = next(event for event in events
                         if any(block.tables.enabled(session)
                                for session in (event.buy_session, event.sell_session)))
-    single = Block(tables, [single_event], lanes, wrap_to, None, start_lag, slots)
+    single = Block(tables, [single_event], lanes, wrap_to, None, start_lag, slots, 0, start_rule)
     single.run()
     return {
         "interval": interval,
@@ -826,6 +857,9 @@ def main():
                         help="probability that an egress port is ready in a cycle")
     parser.add_argument("--start-lag", type=int, default=1, choices=[1, 2],
                         help="edges from a first-beat transfer to the start permission")
+    parser.add_argument("--start-rule", choices=["wait", "transfer"], default="wait",
+                        help="a session's next first beat enters its port at once and waits there "
+                             "(wait), or enters only after the previous one has left (transfer, release 1.0)")
     parser.add_argument("--slots", type=int, default=SLOTS)
     parser.add_argument("--spacing", type=int, default=5,
                         help="cycles between descriptors in the run that measures loaded latency")
@@ -843,7 +877,7 @@ def main():
         tables, events = make_mix(arguments.mix, arguments.events, arguments.seed)
         ready = ready_pattern(arguments.ready, arguments.seed)
         result = measure(tables, events, lanes, arguments.wrap_to, ready, arguments.start_lag,
-                         arguments.slots, arguments.spacing)
+                         arguments.slots, arguments.spacing, arguments.start_rule)
         figures.append((lanes, result))
         print("%-10s %5d %7d %9.2f %9.2f %8d %6.1f / %-4d" % (
             arguments.mix, lanes, len(events), result["messages"], result["interval"],

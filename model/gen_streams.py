@@ -21,6 +21,13 @@ STEPS = 200
 ROWS = 8
 MAX_STREAMS = 8
 MAX_EVENTS = 2000
+
+# Searches run with the block as built (wait) and with release 1.0's start rule (transfer), whose
+# worst streams stay in the file as directed cases. A stream of the wait rule is kept only if it
+# is slower than an event on an idle block.
+RULES = ("wait", "transfer")
+IDLE_LATENCY = 10
+WAIT_STREAMS = 4
 OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases",
                       "latency_streams.hex")
 
@@ -85,15 +92,16 @@ class Stream:
                 + tuple(self.firms.get(sell_firm, ())))
 
 
-def latencies(stream, spacing=SPACING):
-    block = model.Block(stream.tables(), stream.model_events(), LANES, spacing=spacing)
+def latencies(stream, spacing=SPACING, rule="wait"):
+    block = model.Block(stream.tables(), stream.model_events(), LANES, spacing=spacing,
+                        start_rule=rule)
     block.run()
     figures = model.report_latency(block)
     return [figures[index] for index in range(len(stream.events))]
 
 
-def interval(stream):
-    block = model.Block(stream.tables(), stream.model_events(), LANES)
+def interval(stream, rule="wait"):
+    block = model.Block(stream.tables(), stream.model_events(), LANES, start_rule=rule)
     block.run()
     count = len(stream.events)
     low = count // 4
@@ -233,10 +241,10 @@ def score(figures):
 
 
 def climb(task):
-    seed, family, variant, restart = task
+    seed, family, variant, restart, rule = task
     rng = random.Random("%d/%s/%s/%d" % (seed, family, variant, restart))
     genome = [rng.getrandbits(32) for _ in range(SEARCH_EVENTS)]
-    figures = latencies(Stream.from_plan(build(family, variant, genome)))
+    figures = latencies(Stream.from_plan(build(family, variant, genome)), rule=rule)
     best = score(figures)
 
     # hill climbing, with most mutations in the events just ahead of a worst one
@@ -249,18 +257,18 @@ def climb(task):
             else:
                 index = rng.randrange(SEARCH_EVENTS)
             trial[index] = rng.getrandbits(32)
-        trial_figures = latencies(Stream.from_plan(build(family, variant, trial)))
+        trial_figures = latencies(Stream.from_plan(build(family, variant, trial)), rule=rule)
         if score(trial_figures) >= best:
             genome, figures, best = trial, trial_figures, score(trial_figures)
 
     stream = Stream.from_plan(build(family, variant, genome))
-    return {"task": task, "stream": stream, "latencies": figures, "interval": interval(stream)}
+    return {"task": task, "stream": stream, "latencies": figures, "interval": interval(stream, rule)}
 
 
 def find_workload_event(seeds=WORKLOAD_SEEDS):
     for seed in seeds:
         tables, events = model.make_mix("workload", WORKLOAD_EVENTS, seed)
-        block = model.Block(tables, events, LANES, spacing=SPACING)
+        block = model.Block(tables, events, LANES, spacing=SPACING, start_rule="transfer")
         block.run()
         figures = model.report_latency(block)
         for index in WORKLOAD_MEASURED:
@@ -274,10 +282,10 @@ def find_workload_event(seeds=WORKLOAD_SEEDS):
 
 
 # the shortest run of events ending at the worst one that gives the same figure from an idle block
-def shortest_window(stream, worst, index):
+def shortest_window(stream, worst, index, rule="wait"):
     for start in range(index, -1, -1):
         window = stream.window(start, index + 1)
-        figures = latencies(window)
+        figures = latencies(window, rule=rule)
         if figures[-1] == worst and max(figures) == worst:
             return start, window
     raise AssertionError("no window reproduces %d cycles" % worst)
@@ -347,7 +355,8 @@ def read_streams(path):
 # runs
 
 def tasks(seed):
-    return [(seed, family, variant, restart)
+    return [(seed, family, variant, restart, rule)
+            for rule in RULES
             for family, (builder, variants, restarts) in FAMILIES.items()
             for variant in variants for restart in range(restarts)]
 
@@ -357,10 +366,11 @@ def replayed_tasks(path):
     workload_seed = None
     with open(path) as handle:
         for line in handle:
-            match = re.search(r"search \(seed (\d+), family ([^,]+), variant (.+), restart (\d+)\)", line)
+            match = re.search(r"search \(seed (\d+), family ([^,]+), variant (.+), restart (\d+), "
+                              r"rule (\w+)\)", line)
             if match:
                 found.append((int(match.group(1)), match.group(2), ast.literal_eval(match.group(3)),
-                              int(match.group(4))))
+                              int(match.group(4)), match.group(5)))
             match = re.search(r"make_mix\(\"workload\", \d+, (\d+)\)", line)
             if match:
                 workload_seed = int(match.group(1))
@@ -373,20 +383,25 @@ def best_of(results):
 
 def summary(results):
     rows = []
-    for family in FAMILIES:
-        mine = [result for result in results if result["task"][1] == family]
-        best = best_of(mine)
-        figures = best["latencies"]
-        rows.append({"family": family, "best": best, "worst": max(figures),
-                     "mean": sum(figures) / len(figures), "interval": best["interval"],
-                     "interval_max": max(result["interval"] for result in mine)})
+    for rule in RULES:
+        for family in FAMILIES:
+            mine = [result for result in results
+                    if result["task"][1] == family and result["task"][4] == rule]
+            if not mine:
+                continue
+            best = best_of(mine)
+            figures = best["latencies"]
+            rows.append({"family": family, "rule": rule, "best": best, "worst": max(figures),
+                         "mean": sum(figures) / len(figures), "interval": best["interval"],
+                         "interval_max": max(result["interval"] for result in mine)})
     return rows
 
 
-def variant_rows(results, family):
+def variant_rows(results, family, rule):
     rows = []
     for variant in FAMILIES[family][1]:
-        best = best_of([result for result in results if result["task"][1:3] == (family, variant)])
+        best = best_of([result for result in results
+                        if result["task"][1:3] == (family, variant) and result["task"][4] == rule])
         figures = best["latencies"]
         rows.append((variant_name(family, variant), max(figures), sum(figures) / len(figures),
                      best["interval"]))
@@ -398,22 +413,35 @@ def label(family, variant):
     return "%s, %s" % (family, name) if name else family
 
 
+# The worst streams of each rule, each cut to the shortest window that gives its figure under
+# that rule, and then measured with the block as built (the wait rule).
 def windows(rows, workload):
+    slow = [row for row in rows if row["rule"] == "wait" and row["worst"] > IDLE_LATENCY]
+    picked = sorted(slow, key=lambda row: (-row["worst"], -row["mean"]))[:WAIT_STREAMS]
+    older = [row for row in rows if row["rule"] == "transfer"]
+    older = sorted(older, key=lambda row: (-row["worst"], -row["mean"]))
+    picked += older[:MAX_STREAMS - 1 - len(picked)]
     chosen = []
-    for row in sorted(rows, key=lambda row: (-row["worst"], -row["mean"]))[:MAX_STREAMS - 1]:
-        seed, family, variant, restart = row["best"]["task"]
+    for row in picked:
+        seed, family, variant, restart, rule = row["best"]["task"]
         figures = row["best"]["latencies"]
         index = figures.index(row["worst"])
-        start, window = shortest_window(row["best"]["stream"], row["worst"], index)
-        chosen.append({"label": label(family, variant), "worst": row["worst"], "window": window,
-                       "origin": "search (seed %d, family %s, variant %r, restart %d), events %d to %d"
-                                 % (seed, family, variant, restart, start, index)})
+        start, window = shortest_window(row["best"]["stream"], row["worst"], index, rule)
+        chosen.append({"label": "%s, found with the %s rule at %d cycles"
+                                % (label(family, variant), rule, row["worst"]),
+                       "worst": max(latencies(window)), "window": window,
+                       "origin": "search (seed %d, family %s, variant %r, restart %d, rule %s), "
+                                 "events %d to %d" % (seed, family, variant, restart, rule,
+                                                      start, index)})
 
     index = workload["index"]
-    start, window = shortest_window(workload["stream"], workload["latency"], index)
-    chosen.append({"label": "rated workload", "worst": workload["latency"], "window": window,
+    start, window = shortest_window(workload["stream"], workload["latency"], index, "transfer")
+    chosen.append({"label": "rated workload, found with the transfer rule at %d cycles"
+                            % workload["latency"],
+                   "worst": max(latencies(window)), "window": window,
                    "origin": 'make_mix("workload", %d, %d), events %d to %d'
                              % (WORKLOAD_EVENTS, workload["seed"], start, index)})
+    assert len(chosen) <= MAX_STREAMS
     assert sum(len(entry["window"].events) for entry in chosen) <= MAX_EVENTS
     return chosen
 
@@ -434,16 +462,20 @@ def write_file(path, seed, chosen):
 
 
 def print_table(rows, results):
-    print("%-58s %6s %6s %9s %13s" % ("family", "worst", "mean", "interval", "interval, max"))
+    print("%-9s %-58s %6s %6s %9s %13s" % ("rule", "family", "worst", "mean", "interval",
+                                          "interval, max"))
     for row in rows:
         flag = "" if row["interval_max"] <= SPACING else "  over %d" % SPACING
-        print("%-58s %6d %6.2f %9.3f %13.3f%s" % (row["family"], row["worst"], row["mean"],
-                                                  row["interval"], row["interval_max"], flag))
+        print("%-9s %-58s %6d %6.2f %9.3f %13.3f%s" % (row["rule"], row["family"], row["worst"],
+                                                       row["mean"], row["interval"],
+                                                       row["interval_max"], flag))
     print()
-    for family, (builder, variants, restarts) in FAMILIES.items():
-        if len(variants) > 1:
-            for name, worst, mean, value in variant_rows(results, family):
-                print("%-58s %6d %6.2f %9.3f" % ("%s, %s" % (family, name), worst, mean, value))
+    for rule in RULES:
+        for family, (builder, variants, restarts) in FAMILIES.items():
+            if len(variants) > 1:
+                for name, worst, mean, value in variant_rows(results, family, rule):
+                    print("%-9s %-58s %6d %6.2f %9.3f" % (rule, "%s, %s" % (family, name), worst,
+                                                          mean, value))
     print()
 
 

@@ -215,9 +215,8 @@ module erg #(
   logic [3:0][4:0]         start_tag;
   logic [3:0]              finish_valid;
   logic [3:0][4:0]         finish_tag;
-  logic [31:0]             start_allowed;
-  logic [31:0]             start_single;
-  logic [31:0][2:0]        start_pred;
+  logic [31:0]             send_wait;
+  logic [31:0][2:0]        send_pred;
   logic                    lost_clear;
   logic [4:0]              lost_index;
   logic                    lost_valid;
@@ -258,9 +257,8 @@ module erg #(
     .start_tag      (start_tag),
     .finish_valid   (finish_valid),
     .finish_tag     (finish_tag),
-    .start_allowed  (start_allowed),
-    .start_single   (start_single),
-    .start_pred     (start_pred),
+    .send_wait      (send_wait),
+    .send_pred      (send_pred),
     .tbl_valid      (tbl_valid),
     .tbl_table      (tbl_table),
     .tbl_index      (tbl_index),
@@ -340,9 +338,8 @@ module erg #(
     .lane_last     (lane_out_last),
     .lane_session  (lane_out_session),
     .lane_tag      (lane_out_tag),
-    .start_allowed (start_allowed),
-    .start_single  (start_single),
-    .start_pred    (start_pred),
+    .send_wait     (send_wait),
+    .send_pred     (send_pred),
     .start_valid   (start_valid),
     .start_tag     (start_tag),
     .finish_valid  (finish_valid),

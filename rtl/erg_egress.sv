@@ -13,9 +13,8 @@ module erg_egress #(
   input  logic [LANES-1:0][9:0]       lane_session,
   input  logic [LANES-1:0][4:0]       lane_tag,
 
-  input  logic [31:0]                 start_allowed,
-  input  logic [31:0]                 start_single,
-  input  logic [31:0][2:0]            start_pred,
+  input  logic [31:0]                 send_wait,
+  input  logic [31:0][2:0]            send_pred,
   output logic [3:0]                  start_valid,
   output logic [3:0][4:0]             start_tag,
   output logic [3:0]                  finish_valid,
@@ -41,11 +40,15 @@ module erg_egress #(
   logic [3:0]      start_pulse_all;
   logic [3:0][4:0] start_tag_all;
 
-  // beats that may enter a port
-  beat_t [LANES-1:0] lane_beat;
-  logic  [LANES-1:0] lane_allowed;
-  logic  [LANES-1:0] lane_eligible;
-  logic  [LANES-1:0] lane_pred_started;
+  // first beats leaving the ports now
+  logic [3:0]      send_first;
+  logic [3:0][4:0] send_tag;
+
+  // beats offered by the lanes
+  beat_t [LANES-1:0]      lane_beat;
+  logic  [LANES-1:0][4:0] lane_wait_tag;
+  logic  [LANES-1:0]      lane_held;
+  logic  [LANES-1:0]      lane_wait;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign lane_beat[lane].data    = lane_data[lane];
@@ -53,25 +56,36 @@ module erg_egress #(
     assign lane_beat[lane].last    = lane_last[lane];
     assign lane_beat[lane].session = lane_session[lane];
     assign lane_beat[lane].tag     = lane_tag[lane];
-    // the registered permission lags the starts by a cycle, so the start of a message's
-    // only older one is also taken from this cycle's reports, for one start every second cycle
+    // A first beat waits in its port entry until the session's previous first beat has left.
+    // Tracking counts a start a cycle late, so the start reported now and the first beats
+    // leaving now count too.
+    assign lane_wait_tag[lane] = {lane_tag[lane][4:3], send_pred[lane_tag[lane]]};
+
     always_comb begin
-      lane_pred_started[lane] = 1'b0;
+      lane_held[lane] = lane_first[lane] && send_wait[lane_tag[lane]];
       for (int port = 0; port < 4; port++) begin
-        if (start_pulse_all[port] && start_tag_all[port] == {lane_tag[lane][4:3], start_pred[lane_tag[lane]]}) begin
-          lane_pred_started[lane] = 1'b1;
+        if (start_pulse_all[port] && start_tag_all[port] == lane_wait_tag[lane]) begin
+          lane_held[lane] = 1'b0;
         end
       end
     end
 
-    assign lane_allowed[lane]  = !lane_first[lane] || start_allowed[lane_tag[lane]] || (start_single[lane_tag[lane]] && lane_pred_started[lane]);
-    assign lane_eligible[lane] = lane_valid[lane] && lane_allowed[lane];
+    always_comb begin
+      lane_wait[lane] = lane_held[lane];
+      for (int port = 0; port < 4; port++) begin
+        if (send_first[port] && send_tag[port] == lane_wait_tag[lane]) begin
+          lane_wait[lane] = 1'b0;
+        end
+      end
+    end
   end
 
   for (genvar port = 0; port < 4; port++) begin : g_port
     if (port < LANES) begin : g_active
       logic              offer_valid;
       beat_t             offer;
+      logic              offer_wait;
+      logic [4:0]        offer_wait_tag;
       logic              take;
       logic              send;
       logic              filled;
@@ -84,18 +98,25 @@ module erg_egress #(
       logic [1:0][4:0]   entry_tag;
       logic [1:0]        entry_first;
       logic [1:0]        entry_last;
+      logic [1:0]        entry_wait;
+      logic              shown;
       logic              start_pulse;
       logic              finish_pulse;
       logic [4:0]        done_tag;
 
       if (port == 0 && LANES == 5) begin : g_shared
-        // whole-message arbiter between lanes 0 and 4
-        logic locked;
-        logic current;
-        logic select;
+        // Whole-message arbiter between lanes 0 and 4. A first beat that would wait is not taken
+        // here, because the other lane's message could be the one that it waits for.
+        logic [1:0] eligible;
+        logic       locked;
+        logic       current;
+        logic       select;
+
+        assign eligible[0] = lane_valid[0] && !lane_held[0];
+        assign eligible[1] = lane_valid[4] && !lane_held[4];
 
         always_comb begin
-          if (locked || lane_eligible[current ? 4 : 0]) begin
+          if (locked || eligible[current]) begin
             select = current;
           end else begin
             select = !current;
@@ -103,9 +124,11 @@ module erg_egress #(
         end
 
         assign offer = select ? lane_beat[4] : lane_beat[0];
-        assign offer_valid = select ? lane_eligible[4] : lane_eligible[0];
-        assign lane_ready[0] = !full && lane_allowed[0] && !select;
-        assign lane_ready[4] = !full && lane_allowed[4] && select;
+        assign offer_valid = eligible[select];
+        assign offer_wait = 1'b0;
+        assign offer_wait_tag = '0;
+        assign lane_ready[0] = !full && !lane_held[0] && !select;
+        assign lane_ready[4] = !full && !lane_held[4] && select;
 
         always_ff @(posedge clk) begin
           if (rst) begin
@@ -121,13 +144,18 @@ module erg_egress #(
         end
       end else begin : g_single
         assign offer = lane_beat[port];
-        assign offer_valid = lane_eligible[port];
-        assign lane_ready[port] = !full && lane_allowed[port];
+        assign offer_valid = lane_valid[port];
+        assign offer_wait = lane_wait[port];
+        assign offer_wait_tag = lane_wait_tag[port];
+        assign lane_ready[port] = !full;
       end
 
       // port buffer
+      assign shown = filled && !entry_wait[read_pointer];
       assign take = offer_valid && !full;
-      assign send = filled && eg_ready[port];
+      assign send = shown && eg_ready[port];
+      assign send_first[port] = send && entry_first[read_pointer];
+      assign send_tag[port] = entry_tag[read_pointer];
 
       always_ff @(posedge clk) begin
         if (rst) begin
@@ -136,8 +164,8 @@ module erg_egress #(
           write_pointer <= 1'b0;
           read_pointer  <= 1'b0;
         end else begin
-          filled        <= take || full || (filled && !eg_ready[port]);
-          full          <= (take || full) && filled && !eg_ready[port];
+          filled        <= take || full || (filled && !send);
+          full          <= (take || full) && filled && !send;
           write_pointer <= write_pointer ^ take;
           read_pointer  <= read_pointer ^ send;
         end
@@ -165,6 +193,9 @@ module erg_egress #(
         logic [4:0]   tag;
         logic         first;
         logic         last;
+        logic         wait_start;
+        logic [4:0]   wait_tag;
+        logic         wait_sent;
 
         assign write = take && write_pointer == 1'(index);
 
@@ -192,7 +223,32 @@ module erg_egress #(
           end
         end
 
+        // the first beat that this one waits for
+        always_ff @(posedge entry_clk) begin
+          wait_tag <= offer_wait_tag;
+        end
+
+        always_comb begin
+          wait_sent = 1'b0;
+          for (int other = 0; other < 4; other++) begin
+            if (send_first[other] && send_tag[other] == wait_tag) begin
+              wait_sent = 1'b1;
+            end
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            wait_start <= 1'b0;
+          end else if (write) begin
+            wait_start <= offer_wait;
+          end else if (wait_sent) begin
+            wait_start <= 1'b0;
+          end
+        end
+
         assign entry_data[index]    = data;
+        assign entry_wait[index]    = wait_start;
         assign entry_session[index] = session;
         assign entry_tag[index]     = tag;
         assign entry_first[index]   = first;
@@ -213,7 +269,7 @@ module erg_egress #(
         end
       end
 
-      assign eg_valid[port]     = filled;
+      assign eg_valid[port]     = shown;
       assign eg_first[port]     = entry_first[read_pointer];
       assign eg_last[port]      = entry_last[read_pointer];
       assign eg_session[port]   = entry_session[read_pointer];
@@ -228,6 +284,8 @@ module erg_egress #(
       assign finish_tag[port]   = done_tag;
     end else begin : g_idle
       assign eg_valid[port]     = 1'b0;
+      assign send_first[port]   = 1'b0;
+      assign send_tag[port]     = '0;
       assign eg_first[port]     = 1'b0;
       assign eg_last[port]      = 1'b0;
       assign eg_session[port]   = '0;

@@ -45,9 +45,8 @@ module erg_seq_bank #(
   input  logic [3:0][4:0]       start_tag,
   input  logic [3:0]            finish_valid,
   input  logic [3:0][4:0]       finish_tag,
-  output logic [7:0]            start_allowed,
-  output logic [7:0]            start_single,
-  output logic [7:0][2:0]       start_pred,
+  output logic [7:0]            send_wait,
+  output logic [7:0][2:0]       send_pred,
   output logic [7:0]            entry_used,
   output logic [7:0][7:0]       entry_row,
   output logic [7:0][31:0]      entry_number
@@ -453,11 +452,14 @@ module erg_seq_bank #(
   logic [2:0]      entry_index;
   logic [7:0]      entry_take;
   logic [7:0]      entry_started;
-  logic [7:0][7:0] entry_mask;
-  logic [7:0][7:0] entry_mask_next;
+  logic [7:0]      entry_last;
+  logic [7:0][2:0] entry_pred;
+  logic [7:0]      entry_wait;
   logic [7:0]      start_hit;
   logic [7:0]      finish_hit;
-  logic [7:0]      entry_older;
+  logic [7:0]      entry_same;
+  logic [2:0]      same_index;
+  logic            same_waiting;
 
   assign entry_free       = ~entry_used;
   assign entry_first_free = entry_free & ~(entry_free - 8'd1);
@@ -507,45 +509,53 @@ module erg_seq_bank #(
 
   assign entry_take = number_taken ? entry_first_free : 8'h00;
 
-  for (genvar i = 0; i < 8; i++) begin : g_older
-    assign entry_older[i] = entry_used[i] && !entry_started[i] && !start_hit[i] && entry_row[i] == stage_row;
+  // the session's newest message, which the message in the loop follows
+  for (genvar i = 0; i < 8; i++) begin : g_same
+    assign entry_same[i] = entry_used[i] && entry_last[i] && entry_row[i] == stage_row;
   end
 
   always_comb begin
+    same_index = '0;
     for (int i = 0; i < 8; i++) begin
-      if (clear) begin
-        entry_mask_next[i] = '0;
-      end else if (entry_take[i]) begin
-        entry_mask_next[i] = entry_older;
-      end else begin
-        entry_mask_next[i] = entry_mask[i] & ~start_hit & ~finish_hit;
+      if (entry_same[i]) begin
+        same_index = 3'(i);
       end
     end
   end
+
+  assign same_waiting = |(entry_same & ~entry_started & ~start_hit & ~finish_hit);
 
   always_ff @(posedge clk) begin
     if (clear) begin
       entry_used    <= '0;
       entry_started <= '0;
+      entry_last    <= '0;
+      entry_wait    <= '0;
     end else begin
       entry_used    <= entry_take | (entry_used & ~finish_hit);
       entry_started <= ~entry_take & (entry_started | start_hit);
+      entry_last    <= entry_take | (entry_last & ~(number_taken ? entry_same : 8'h00));
+      for (int i = 0; i < 8; i++) begin
+        if (entry_take[i]) begin
+          entry_wait[i] <= same_waiting;
+        end else if (start_hit[entry_pred[i]]) begin
+          entry_wait[i] <= 1'b0;
+        end
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    entry_mask <= entry_mask_next;
-  end
-
-  // start permission, and the one older message still to start where there is exactly one,
-  // so that egress can count that message's start in the same cycle without a round trip here
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      start_allowed[i] <= entry_mask_next[i] == 8'h00;
-      start_single[i]  <= entry_mask_next[i] != 8'h00 && (entry_mask_next[i] & (entry_mask_next[i] - 8'h01)) == 8'h00;
-      start_pred[i]    <= {|entry_mask_next[i][7:4], |{entry_mask_next[i][7:6], entry_mask_next[i][3:2]}, |{entry_mask_next[i][7], entry_mask_next[i][5], entry_mask_next[i][3], entry_mask_next[i][1]}};
+      if (entry_take[i]) begin
+        entry_pred[i] <= same_index;
+      end
     end
   end
+
+  // the message whose first beat must leave a port before this one's
+  assign send_wait = entry_wait;
+  assign send_pred = entry_pred;
 
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic entry_clk;

@@ -29,14 +29,12 @@ module erg_session #(
   output logic [LANES-1:0][1:0]       lane_slot,
   output logic [LANES-1:0][2:0]       lane_pos,
   output logic [LANES-1:0][4:0]       lane_tag,
-
   input  logic [3:0]                  start_valid,
   input  logic [3:0][4:0]             start_tag,
   input  logic [3:0]                  finish_valid,
   input  logic [3:0][4:0]             finish_tag,
-  output logic [31:0]                 start_allowed,
-  output logic [31:0]                 start_single,
-  output logic [31:0][2:0]            start_pred,
+  output logic [31:0]                 send_wait,
+  output logic [31:0][2:0]            send_pred,
 
   input  logic                        tbl_valid,
   input  logic [1:0]                  tbl_table,
@@ -232,9 +230,8 @@ module erg_session #(
       .start_tag      (start_tag),
       .finish_valid   (finish_valid),
       .finish_tag     (finish_tag),
-      .start_allowed  (start_allowed[8*bank +: 8]),
-      .start_single   (start_single[8*bank +: 8]),
-      .start_pred     (start_pred[8*bank +: 8]),
+      .send_wait      (send_wait[8*bank +: 8]),
+      .send_pred      (send_pred[8*bank +: 8]),
       .entry_used     (entry_used[8*bank +: 8]),
       .entry_row      (entry_row[8*bank +: 8]),
       .entry_number   (entry_number[8*bank +: 8])
