@@ -240,7 +240,7 @@ Egress
 
 Each port carries whole messages. A beat is transferred on a rising edge at which ``eg{p}_valid`` and ``eg{p}_ready`` are both high. The block holds ``eg{p}_data``, ``eg{p}_first``, ``eg{p}_last`` and ``eg{p}_session`` stable while ``eg{p}_valid`` is high and ``eg{p}_ready`` is low, and drops ``eg{p}_valid`` only after a transfer or for a core reset. The three beats of a message leave in order on one port, with ``eg{p}_first`` on the first and ``eg{p}_last`` on the third, and no beat of another message comes between them on that port. ``eg{p}_valid`` can be low between the beats of a message.
 
-Any message can leave on any port. The order of messages to different sessions is free. For each session, first beats are transferred in MsgSeqNum order: a message starts only after the first beat of the session's previous message has been transferred, at the earliest on the next edge. The next message of a session can therefore start on another port while the previous one is still in progress, and the transmit engines must order a session's messages by MsgSeqNum. A port can hold a first beat with ``eg{p}_valid`` low until the session's previous first beat has been transferred on another port. ``eg{p}_ready`` can be held low for any time. No message is lost by back-pressure, and the block stops taking events when its queues are full.
+Any message can leave on any port. The order of messages to different sessions is free. For each session, first beats are transferred in the order in which the block gave the messages their numbers, which is MsgSeqNum order except across a wrap or a sequence write: a message starts only after the first beat of the session's previous message has been transferred, at the earliest on the next edge. The next message of a session can therefore start on another port while the previous one is still in progress, and the transmit engines must order a session's messages by the same rule. A port can hold a first beat with ``eg{p}_valid`` low until the session's previous first beat has been transferred on another port, and the later beats of that port wait behind it, so a port held not ready can hold the later messages of every session on the other ports for as long. Every ``eg{p}_valid`` is driven from flops of its own port and never depends combinationally on an ``eg{q}_ready``. ``eg{p}_ready`` can be held low for any time. No message is lost by back-pressure, and the block stops taking events when its queues are full.
 
 Feed pass-through
 -----------------

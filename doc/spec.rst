@@ -121,7 +121,7 @@ The report latency is therefore 10 cycles against the limit of 11. Expansion wai
 
 Expansion forms requests in creation order, two a cycle: the buy report in the cycle after the take, the sell report and the buy firm's first drop copy in the next, and the sell firm's drop copies in the third. The buy firm's second drop copy joins the second cycle as a third request when the buy firm's two drop copies are on different banks, and otherwise follows in the third. A bank request queue then takes at most two requests a cycle, and a full fan-out event occupies expansion for three cycles, or four when the buy firm's copies share a bank.
 
-At the rated load a report can wait for the earlier messages of its session. Its first beat enters the port buffer as soon as it reaches the port, and is shown there at the earliest one edge after the first beat of the session's previous message has left its port (see Tracking and order). A report whose session took two drop copies of the previous event, in the worst case the last two requests of that event, therefore waits only while those copies are late on their ports. The testbench's workload run measures 10 cycles at one full fan-out event every 5 cycles on its rated stream, on chained-session streams that send each event's first report to a session that took two drop copies of the previous event in every pair of copy positions, and on the reference model's worst streams without bank conflicts (run 028).
+At the rated load a report can wait for the earlier messages of its session. Its first beat enters the port buffer as soon as it reaches the port, and is shown from the edge at which the first beat of the session's previous message is transferred, so it can leave on the next edge (see Tracking and order). A report whose session took two drop copies of the previous event, in the worst case the last two requests of that event, therefore waits only while those copies are late on their ports. The testbench's workload run measures 10 cycles at one full fan-out event every 5 cycles on its rated stream, on chained-session streams that send each event's first report to a session that took two drop copies of the previous event in every pair of copy positions, and on the reference model's worst streams without bank conflicts (run 028). No bound is derived for every stream without bank conflicts, so the limit rests on these streams and on the model's search.
 
 Full fan-out is six messages, or 18 beats, per event. Each lane builds one beat a cycle and each port takes one beat a cycle, so four lanes carry one event every 5 cycles at 90% load. Each sequence bank has one port and a message costs a read and a write on it, so an event needs 12 bank accesses against 20 bank cycles in five cycles. The subscription and fee tables take two reads per event each.
 
@@ -176,11 +176,47 @@ The SRAM figure rests on the typical-only view and is an estimate.
 Tracking and order
 ~~~~~~~~~~~~~~~~~~
 
-A message takes a tracking entry of its bank in the loop stage and keeps it until the last beat of the message is transferred. The entry holds the session, the number, a started bit, a newest bit, and the index of the session's previous message with a wait bit. Every message of one session lives in one bank. The newest bit marks the session's latest message in the bank, and a message that takes an entry names the entry with its session's newest bit as its previous message. Its wait bit is set if that message's first beat has not yet been transferred, and clears when egress reports that transfer. Egress reports each first beat and each last beat transferred, a cycle after the transfer.
+A numbered message takes a tracking entry of its bank in the loop stage and keeps it until the last beat of the message is transferred. A message dropped for a disabled session takes no entry and changes no entry. Every message of one session lives in one bank.
 
-A lane's first beat enters its port buffer without waiting for permission. If its wait bit is set, and the previous message's first beat is neither reported transferred in this cycle nor leaving now, the port entry takes the previous message's tag and a wait flag. The flag holds ``eg{p}_valid`` low while that entry is shown, and clears at the edge at which a first beat with that tag is transferred on any port, so the waiting beat can leave on the next edge. A session's first beats are therefore transferred in number order, never two on one edge, and at best on consecutive edges.
+.. list-table:: Tracking entry, eight for each bank
+   :header-rows: 1
 
-No wait can deadlock. Lanes are filled in dispatch order, which keeps each session's number order, and with four lanes each port takes from one lane, so every beat ahead of the earliest waiting message in its lane and port was dispatched before it and does not wait. With five lanes, lanes 0 and 4 share port 0, where a waiting beat could hold the port against the message that it waits for, so port 0 takes a first beat only when its previous message's first beat has already been transferred.
+   * - field
+     - bits
+     - reset
+     - meaning
+   * - used
+     - 1
+     - yes
+     - set in the loop stage, cleared by the report of the last beat
+   * - row and number
+     - 8 + 32
+     - no
+     - the session's row in the bank and the message's MsgSeqNum, for the lost record
+   * - started
+     - 1
+     - yes
+     - the first beat has been transferred
+   * - newest
+     - 1
+     - yes
+     - the latest message of its session in the bank
+   * - previous
+     - 3
+     - no
+     - the entry of the session's previous message
+   * - wait
+     - 1
+     - yes
+     - the previous message's first beat is still to be transferred
+
+A message that takes an entry names the entry of its session that has the newest bit as its previous message, and takes the newest bit from it. Its wait bit is set if that message is still in use, has not started and is not reported started in the same cycle. Egress reports a first beat transferred at edge T, and a last beat, in the cycle before edge T+1, and at T+1 the started bit is set, the wait bits that name the entry clear, or the entry is freed.
+
+A lane's first beat enters its port buffer without waiting for permission. Egress reads the wait bit and the previous entry of the beat's tag, and the beat enters with a wait flag and that entry's tag if the wait bit is set and the previous first beat is neither reported transferred in this cycle nor leaving now. The flag holds ``eg{p}_valid`` low while that entry is shown, and clears at the edge at which a first beat with that tag is transferred on any port, so the beat is shown from that edge and can leave on the next. A session's first beats are therefore transferred in the order in which their numbers were given, never two on one edge, and at best on consecutive edges.
+
+The flags are set and cleared from ``eg{q}_ready`` of every port in the transfer cycle. The tag compares are formed from flops, so the ready is the last input of the set and clear gates, on the input budget of 445 ps at SS. These paths are timed with the rest, and at the clock tree stage of run 028 the worst of them had -0.6 ps before the ECO.
+
+No wait can deadlock. Lanes are filled in dispatch order, which keeps each session's order, and with four lanes each port takes from one lane, so every beat ahead of the earliest waiting message in its lane and port was dispatched before it and does not wait. With five lanes, lanes 0 and 4 share port 0, where a waiting beat could hold the port against the message that it waits for. Port 0 therefore takes a first beat only when its wait bit is clear or its previous first beat is reported transferred in this cycle, and its whole-message arbiter passes over a lane whose first beat may not be taken yet.
 
 Dispatch
 ~~~~~~~~
@@ -251,27 +287,23 @@ Each egress port holds a buffer of two entries. A beat accepted from a lane is w
      - 2
      - yes
      - every cycle
-   * - entry, start and finish pulses
-     - 3
+   * - start and finish pulses
+     - 2
      - no
      - every cycle
-   * - entry tag
-     - 5
-     - no
-     - on every beat taken
    * - report tag
      - 5
      - no
      - while the buffer holds a beat
 
-The framing bits of both entries are reset, so ``eg{p}_first`` and ``eg{p}_last`` are known while the port is idle. The start and finish pulses are registered from the transfer and the framing bits of the entry shown, a cycle after the transfer, and the entry pulse and tag from a first beat taken into the buffer. They are not reset, because a transfer on the edge at which a core reset acts must still be reported. With five lanes, port 0 takes whole messages from lanes 0 and 4 in turn.
+The framing bits of both entries are reset, so ``eg{p}_first`` and ``eg{p}_last`` are known while the port is idle. The start and finish pulses are registered from the transfer and the framing bits of the entry shown, a cycle after the transfer. They are not reset, because a transfer on the edge at which a core reset acts must still be reported. With five lanes, port 0 takes whole messages from lanes 0 and 4 in turn, passing over a lane whose first beat may not be taken yet (see Tracking and order).
 
 Reset behaviour
 ---------------
 
 ``rst_core_n`` and ``rst_reg_n`` are synchronized by ``erg_reset_sync`` (two flops, asserted asynchronously at the port and released synchronously) and then act synchronously, because the kit's scan flops have no asynchronous reset. ``erg_clock_gate`` enables its clock while its domain is in reset, so gated groups are cleared too. Pure data registers (feed stages, bodies, templates, staging, table index, lost record, read data) are not reset.
 
-A core reset acts in the second ``clk_core`` cycle after ``rst_core_n`` falls. Its first edge clears the ingress port register and the egress port buffers, so no beat is transferred after it. Its second edge copies the tracking entries still in use into the lost record, leaving out those whose last beat was transferred at the first edge, because egress reports a transfer a cycle after it. The banks then grant nothing but their write-back queues, which drain into the SRAMs. A message in the loop stage while the reset acts takes no number and writes nothing back, so every number given before the reset is either in the lost record or delivered, and no number is given during it. A table write in the loop stage completes. Eight cycles after the reset acts, the write-back queues and all control state are cleared. The drain takes at most six cycles (one loop stage, four writes and one cycle of margin). The minimum length of 32 cycles covers the synchronizer, the clock gates' latches, the copy and the drain with margin.
+A core reset acts in the second ``clk_core`` cycle after ``rst_core_n`` falls. Its first edge clears the ingress port register, the lanes and the egress port buffers with their wait flags, so no beat is taken into a port buffer or transferred after it. Its second edge copies the tracking entries still in use into the lost record, leaving out those whose last beat was transferred at the first edge, because egress reports a transfer a cycle after it. The banks then grant nothing but their write-back queues, which drain into the SRAMs. A message in the loop stage while the reset acts takes no number and writes nothing back, so every number given before the reset is either in the lost record or delivered, and no number is given during it. A table write in the loop stage completes. Eight cycles after the reset acts, the write-back queues and all control state are cleared. The drain takes at most six cycles (one loop stage, four writes and one cycle of margin). The minimum length of 32 cycles covers the synchronizer, the clock gates' latches, the copy and the drain with margin.
 
 The register handshake keeps a done bit in ``clk_core`` outside the core reset. It is set when the core performs an access and cleared when the synchronized request falls, and the core acknowledges while it is set. An access cut by a core reset is therefore acknowledged without being performed again, or performed once after the reset if the reset came before it was performed. The read data register is not reset. The lost-record read (``LOST_SESSION``, ``LOST_SEQUENCE``) is registered a cycle behind ``LOST_INDEX``, and ``LOST_COUNT`` follows the record two cycles late, which the register port's handshake hides. The ``clk_reg`` side needs four ``clk_reg`` cycles of reset to clear its two synchronizer flops, its request register and ``reg_ack``.
 

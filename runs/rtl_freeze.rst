@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL was frozen at commit ``8f735c3`` for the first full pass, and changed once since then, at commit ``4b6f7e7``, for the reasons below. Every file under ``rtl/`` is as that commit left it, and the flow, the testbench and the sign-off configuration may change around it. A later RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason. The B stepping changes the RTL only through ``eco/b0_rtl.patch``, applied to a copy.
+The RTL was frozen at commit ``8f735c3`` for the first full pass, and changed twice since then, at commit ``4b6f7e7`` and at commit ``63be1ae``, for the reasons below. Every file under ``rtl/`` is as the last of them left it, and the flow, the testbench and the sign-off configuration may change around it. A later RTL change needs a reason from a report, a review finding or a failing test, and its commit names that reason. The B stepping changes the RTL only through ``eco/b0_rtl.patch``, applied to a copy.
 
 Last changes
 ------------
@@ -51,3 +51,23 @@ the sell report when on another bank
 =============================================  ==============================================================  ===============================================
 
 The bench figures are from ``make tb-sim`` and the sign-off bench check on commit ``7ecc748``. Coverage stayed full (944 of 944 lines and 346 of 346 branches) and the mutant checks caught 30 of 30 and 20 of 20, in ``make signoff-function`` on the same commit. A second draw of mutants (``--seed 2``) left survivors that the bench then caught: a start-bypass compare in ``erg_egress.sv`` (caught by the rated latency of the workload run, by one cycle), and two event-slot mutants in ``erg_ingress.sv``, for which ``test=framing`` now cuts a group on each slot in turn and checks the rate afterwards. One survivor stays: ``table_perform`` stuck at 0 as the enable of ``stage_read`` in ``erg_expand.sv``. ``stage_read`` then keeps its start value, and from the all-ones start that sign-off uses nothing changes at the ports, because a table write loads a word into the staging path that is never read. From a zero start the tables test fails on it.
+
+Change for release 1.1
+----------------------
+
+The locked limits of release 1.1 add the goal ``bench_report_latency_chained_cycles`` (at most 11 cycles), the worst first-report latency over the testbench's adversarial streams at one full fan-out event every 5 cycles without bank conflicts. On release 1.0's RTL the workload run printed 30 cycles and failed (run 028), so the start rule was changed at commit ``63be1ae``.
+
+=============================================  ==============================================================  ===============================================
+change                                         reason                                                          result
+=============================================  ==============================================================  ===============================================
+a first beat enters its port buffer at once    ``test=workload`` on release 1.0's RTL: 23 cycles on the        10 cycles on every chained and replayed stream
+and waits there, flagged, until the            chained stream with both of the sell firm's copies, 30 on the   and on the rated stream, rates 4.500 to 4.501
+session's previous first beat has left; the    reference model's worst stream, and 5.239 cycles per event on   (run 028); 224 fewer flops, setup at placement
+tracking masks and the registered start        that stream, because a session's first beats left at least two  +1.9 ps against -7.1 ps
+permission are removed                         edges apart and a held first beat stopped its lane
+=============================================  ==============================================================  ===============================================
+
+The bench figures are from ``make tb-sim`` on commit ``63be1ae``. Coverage stayed full (965 of 965 lines and 358 of 358 branches), and the mutant checks caught 30 of 30 and 20 of 20, in ``make signoff-function`` on the same RTL. MUTANT_SEED_PLACEHOLDER
+
+A first version of the change, never committed, kept the masks with the meaning "entered a port buffer" and let a first beat enter one edge after the previous one had entered. The mutant check left two survivors in that logic (``take_hit`` inverted in ``erg_seq_bank.sv`` and the entry bypass stuck at 1 in ``erg_egress.sv``), which showed that with four lanes the masks decide nothing: lanes are filled in dispatch order and each port takes from one lane, so a waiting first beat never holds a port against the message that it waits for. The masks were therefore removed, and only the shared port 0 of the five-lane configuration keeps a first beat out until the previous one has left (the Urial-ERG specification, section Tracking and order).
+
