@@ -91,3 +91,25 @@ endef
 $(eval $(call revision_views,a0,$(FLOW)))
 $(eval $(call revision_views,b0,$(BUILD)/b0))
 views: views-a0 views-b0
+
+# placed cells by unit, from the final database or DB=
+# The ECO's hold and repair buffers carry the resizer's usual names, so they are told apart by
+# the ECO's input database, SIZE_BASE.
+SIZE := $(BUILD)/size
+SIZE_DB = $(if $(filter command line environment,$(origin DB)),$(DB),$(FLOW)/final.odb)
+SIZE_BASE ?= $(dir $(SIZE_DB))route/routed.odb
+
+.PHONY: size-breakdown size-breakdown-cut
+
+size-breakdown: $(SIZE_DB)
+	mkdir -p $(SIZE)
+	set -o pipefail; python3 scripts/size_breakdown.py $(if $(SIZE_BASE),--base $(SIZE_BASE)) \
+	  --json $(SIZE)/size_breakdown.json $(SIZE_DB) | tee $(SIZE)/size_breakdown.txt
+
+# bad input: synthesis cells that reach no named register, and most units missing
+size-breakdown-cut:
+	mkdir -p $(SIZE)
+	! python3 scripts/size_breakdown.py tests/cases/size_unassigned/cells.json > $(SIZE)/size_cut.log 2>&1
+	grep -q "FAIL  assignment: 3 of 4 cells without a unit in their name could not be assigned" $(SIZE)/size_cut.log
+	grep -q "FAIL  units: no cells of session banks" $(SIZE)/size_cut.log
+	grep -q "FAIL  units: 0 lanes found" $(SIZE)/size_cut.log
