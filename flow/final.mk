@@ -92,19 +92,22 @@ $(eval $(call revision_views,a0,$(FLOW)))
 $(eval $(call revision_views,b0,$(BUILD)/b0))
 views: views-a0 views-b0
 
-# placed cells by unit, from the final database or DB=
+# placed cells by unit, and the placement picture for the README, from the final database or DB=
 # The ECO's hold and repair buffers carry the resizer's usual names, so they are told apart by
 # the ECO's input database, SIZE_BASE.
 SIZE := $(BUILD)/size
 SIZE_DB = $(if $(filter command line environment,$(origin DB)),$(DB),$(FLOW)/final.odb)
 SIZE_BASE ?= $(dir $(SIZE_DB))route/routed.odb
 
-.PHONY: size-breakdown size-breakdown-cut
+.PHONY: size-breakdown size-breakdown-cut placement-picture
 
 size-breakdown: $(SIZE_DB)
 	mkdir -p $(SIZE)
 	set -o pipefail; python3 scripts/size_breakdown.py $(if $(SIZE_BASE),--base $(SIZE_BASE)) \
-	  --json $(SIZE)/size_breakdown.json $(SIZE_DB) | tee $(SIZE)/size_breakdown.txt
+	  --json $(SIZE)/size_breakdown.json --picture $(SIZE)/placement.json $(SIZE_DB) | tee $(SIZE)/size_breakdown.txt
+
+placement-picture: size-breakdown
+	$(PYTHON_EXE) flow/placement_picture.py $(SIZE)/placement.json $(SIZE)/placement.png
 
 # bad input: synthesis cells that reach no named register, and most units missing
 size-breakdown-cut:
