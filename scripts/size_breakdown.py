@@ -214,6 +214,8 @@ def classify(summary):
     count = len(design.cells)
     base = set(summary["base_cells"]) if summary.get("base_cells") is not None else None
 
+    retied = retied_spares(design)
+
     # rows: what each cell is counted as; unit: the unit it belongs to or serves
     row = [None] * count
     unit = [None] * count
@@ -230,7 +232,10 @@ def classify(summary):
             continue
         if SPARE_NAME.match(name):
             row[cell] = ("spares", "spares")
-            unit[cell] = "spares"
+            if cell in retied:
+                needs_unit[cell] = True
+            else:
+                unit[cell] = "spares"
             continue
         named = match(UNIT_NAMES, name)
         if design.kinds[cell] == "block":
@@ -286,12 +291,33 @@ def classify(summary):
     return design, row, unit, needs_unit
 
 
+def retied_spares(design):
+    """Spares that the B0 ECO joined to the logic: those that drive a data pin of another cell,
+    directly or through other spares. A spare flop's own place in its scan chain does not count."""
+    spares = {cell for cell in range(len(design.names)) if SPARE_NAME.match(design.names[cell])}
+
+    def on_chain(load, pin):
+        return pin == "SI" or HOLD_NAME.match(design.names[load]) or PORT_NAME.match(design.names[load])
+
+    retied = {cell for cell in spares
+              if any(load not in spares and not on_chain(load, pin)
+                     for net in design.output_pins[cell] for load, pin, clock in net["loads"] if not clock)}
+    while True:
+        more = {cell for cell in spares - retied if any(load in retied for load in design.loads[cell])}
+        if not more:
+            return retied
+        retied |= more
+
+
 def assign_by_connectivity(design, unit, needs_unit):
     """Give each cell without a unit the unit that most of its loads have, one logic level a pass so
     that the nearest named cells decide, and where no load has one, the unit of its drivers."""
 
+    # a spare cell counts only where nothing else does
     def vote(cells):
         votes = Counter(unit[other] for other in cells if unit[other] is not None)
+        if len(votes) > 1:
+            votes.pop("spares", None)
         return min(votes.items(), key=lambda item: (-item[1], item[0]))[0] if votes else None
 
     pending = [cell for cell in range(len(unit)) if needs_unit[cell] and unit[cell] is None]
