@@ -47,6 +47,7 @@ check-cases:
 	grep -q "FAIL  read Makefile: no re-tied spare cell named" $(BUILD)/check_cases.log
 	$(MAKE) reset-x-cut
 	$(MAKE) xor-cases
+	$(MAKE) size-breakdown-cut
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py

@@ -34,15 +34,19 @@ signoff-b0-full: b0-design b0-synth
 
 # Every result from a clean checkout: A0's layout to GDS, then B0 from A0's final database, the
 # hand-off views of both, both whole sign-off runs and the project's own scripts with their bad
-# inputs. All of them run, and the target fails if any missed.
+# inputs. All of them run, and the target fails if any missed. The two sign-off runs and the own
+# scripts read only finished files, so they run side by side, each sign-off run with its own log.
+SIGNOFF_THREADS ?= 6
+
 .PHONY: signoff signoff-b0-full
 signoff:
 	$(MAKE) layout
 	$(MAKE) b0-route b0-gds b0-synth b0-design
 	$(MAKE) views
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-full || status=1; \
-	$(MAKE) --no-print-directory signoff-b0-full || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	$(MAKE) --no-print-directory signoff-full THREADS=$(SIGNOFF_THREADS) > $(BUILD)/signoff/full.log 2>&1 & a0=$$!; \
+	$(MAKE) --no-print-directory signoff-b0-full THREADS=$(SIGNOFF_THREADS) > $(BUILD)/signoff/b0.log 2>&1 & b0=$$!; \
 	$(MAKE) --no-print-directory own-checks DB=$(BUILD)/flow/final.odb STAGE=final || status=1; \
 	$(MAKE) --no-print-directory targets-check DB=$(BUILD)/b0/final.odb STAGE=final OWN=$(BUILD)/own/b0 \
 	  TARGETS_ARGS="--used-spares $(BUILD)/b0/reports/b0_eco.txt" || status=1; \
@@ -57,4 +61,12 @@ signoff:
 	$(MAKE) --no-print-directory gds-cut || status=1; \
 	$(MAKE) --no-print-directory b0-xor || status=1; \
 	$(MAKE) --no-print-directory xor-cases || status=1; \
+	$(MAKE) --no-print-directory size-breakdown placement-picture || status=1; \
+	$(MAKE) --no-print-directory size-breakdown DB=$(BUILD)/b0/final.odb SIZE=$(BUILD)/size/b0 \
+	  SIZE_BASE=$(BUILD)/flow/route/routed.odb || status=1; \
+	$(MAKE) --no-print-directory size-breakdown-cut || status=1; \
+	wait $$a0 || status=1; \
+	cat $(BUILD)/signoff/full.log; \
+	wait $$b0 || status=1; \
+	cat $(BUILD)/signoff/b0.log; \
 	exit $$status
