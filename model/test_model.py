@@ -366,3 +366,50 @@ def test_trace_of_an_idle_event():
     assert record.waits == []
     assert [wait[1] for wait in block.records[(0, 1)].waits] == [
         "expansion: sell firm's fee word not read yet"]
+
+
+# session 0x00e takes the buy firm's first copy and the sell firm's first copy, and the first one's
+# port is held until cycle 16
+def test_trace_of_a_port_wait():
+    tables, events = model.make_mix("dropcopy", 1)
+    block = message_trace.TracedBlock(tables, events, 4, ready=lambda port, cycle: port != 2 or cycle >= 16)
+    block.run()
+    origin = block.accepted[0]
+    record = block.records[(0, 4)]
+    edges = {column: edge - origin for column, edge in record.edges.items()}
+    assert edges == {"push": 6, "issue": 7, "loop": 8, "lane": 10, "build": 12, "out": 13,
+                     "permit": 16, "port": 16}
+    assert [(cycle - origin, reason) for cycle, reason in record.waits[-2:]] == [
+        (14, "port 1: waits for 0.buy copy 0 (port 2)"), (15, "port 1: waits for 0.buy copy 0 (port 2)")]
+    assert block.records[(0, 2)].edges["port"] - origin == 11
+    assert model.report_latency(block)[0] == 10
+
+
+# event 3 of stream 7 as the RTL trace printed it on release 1.0's RTL
+RTL_LINES = """\
+event 3: descriptor at edge 15 of the stream, taken by expansion at +3, first report latency 12
+message          session    push  issue   loop   lane  build    out permit   port
+3.buy             0x3af      +4     +5     +6     +7     +8     +9    +11    +12  lane 2
+3.sell            0x3e6      +5     +6     +7     +8     +9    +10     +7    +11  lane 0
+3.buy copy 0      0x3d1      +5     +6     +7     +8     +9    +10     +7    +11  lane 3
+3.buy copy 1      0x3e6      +5     +7     +8    +10    +12    +13    +12    +14  lane 0
+3.sell copy 0     0x2b0      +6     +7     +8     +9    +11    +12     +8    +13  lane 1
+3.sell copy 1     0x245      +6     +7     +8     +9    +13    +14     +8    +15  lane 2
+"""
+
+
+def test_trace_compare_with_rtl(tmp_path):
+    path = tmp_path / "rtl.txt"
+    path.write_text(RTL_LINES)
+    entry = gen_streams.read_streams(STREAMS)[7]
+    stream = entry["stream"]
+    results = {}
+    for rule in ("transfer", "wait"):
+        block = message_trace.TracedBlock(stream.tables(), stream.model_events(), 4,
+                                          spacing=entry["spacing"], start_rule=rule)
+        block.run()
+        results[rule] = message_trace.compare(block, *message_trace.read_rtl_trace(str(path)))
+    assert results["transfer"] == ["1 events, 6 messages, 0 messages differ"]
+    assert results["wait"][0] == "1 events, 6 messages, 4 messages differ"
+    assert "event 3 latency: model 10, RTL 12" in results["wait"]
+    assert "3.buy            model permit +10, RTL +11; port +10, RTL +12" in results["wait"]

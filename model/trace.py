@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -37,6 +38,8 @@ class TracedBlock(model.Block):
 
     def place(self, message):
         if message.visible is not None:
+            if self.start_rule == "wait" and self.waiting(message):
+                return "waiting"
             return "port"
         bank = self.banks[message.bank]
         if message in self.pending:
@@ -56,6 +59,16 @@ class TracedBlock(model.Block):
                 return "build"
         return "gone"
 
+    # under the wait rule a first beat is shown from the edge at which the previous one has left
+    def waiting(self, message):
+        return message.previous is not None and message.previous.started is None
+
+    def port_of(self, message):
+        for number, port in enumerate(self.ports):
+            if any(beat is not None and beat[0] is message for beat in (port.main, port.skid)):
+                return number
+        return None
+
     def lane_of(self, message):
         for index, lane in enumerate(self.lanes):
             if (message in lane.queue or lane.context is message
@@ -73,9 +86,13 @@ class TracedBlock(model.Block):
             if place == "queue" or place == "build":
                 record.lane = self.lane_of(message)
             if message.entry is not None and "permit" not in record.edges:
-                entry = self.banks[message.bank].entries[message.entry]
-                if entry is None or entry.message is not message or not entry.mask:
-                    record.edges["permit"] = edge
+                if self.start_rule == "wait":
+                    if not self.waiting(message):
+                        record.edges["permit"] = edge
+                else:
+                    entry = self.banks[message.bank].entries[message.entry]
+                    if entry is None or entry.message is not message or not entry.mask:
+                        record.edges["permit"] = edge
 
     def live(self):
         messages = list(self.pending)
@@ -150,10 +167,15 @@ class TracedBlock(model.Block):
         if place in ("queue", "build", "output"):
             return "%s (lane %d %s)" % (self.name(message), self.lane_of(message),
                                         {"queue": "queue", "build": "build", "output": "output"}[place])
+        if self.start_rule == "wait" and place in ("port", "waiting"):
+            return "%s (port %d%s)" % (self.name(message), self.port_of(message),
+                                       ", waiting" if place == "waiting" else "")
         return "%s (%s)" % (self.name(message), {"pending": "expansion", "request": "request queue",
                                                   "issue": "issue", "result": "result queue"}.get(place, place))
 
     def held(self, lane):
+        if self.start_rule == "wait":
+            return None, []
         if lane.output and lane.output[0][1] == 0:
             message = lane.output[0][0]
             entry = self.banks[message.bank].entries[message.entry]
@@ -184,8 +206,23 @@ class TracedBlock(model.Block):
         if blocked is not None:
             return "lane %d build: %s beat 0 held at the start rule behind %s" % (
                 lane_index, self.name(blocked), ", ".join(self.where(other) for other in older))
-        return "lane %d build: output holds %s" % (lane_index, ", ".join(
+        text = "lane %d build: output holds %s" % (lane_index, ", ".join(
             "%s beat %d" % (self.name(other), beat) for other, beat in lane.output))
+        if self.start_rule == "wait" and lane.output:
+            text += ", " + self.port_reason(lane_index)
+        return text
+
+    def port_reason(self, lane_index):
+        number = next(number for number, port in enumerate(self.ports) if lane_index in port.lanes)
+        port = self.ports[number]
+        beats = ["%s beat %d" % (self.name(beat[0]), beat[1])
+                 for beat in (port.main, port.skid) if beat is not None]
+        if port.main is not None and port.main[1] == 0 and self.waiting(port.main[0]):
+            beats[0] += " waiting for %s" % self.where(port.main[0].previous)
+        return "port %d holds %s" % (number, ", ".join(beats) or "nothing")
+
+    def port_wait_reason(self, message):
+        return "port %d: waits for %s" % (self.port_of(message), self.where(message.previous))
 
     def start_reason(self, message):
         bank = self.banks[message.bank]
@@ -208,7 +245,11 @@ class TracedBlock(model.Block):
         if place == "build":
             return self.build_reason(message)
         if place == "output":
+            if self.start_rule == "wait":
+                return self.port_reason(self.lane_of(message))
             return self.start_reason(message)
+        if place == "waiting":
+            return self.port_wait_reason(message)
         return None
 
     # stepping
@@ -240,8 +281,10 @@ class TracedBlock(model.Block):
         if front is not None and self.front and self.front[0] == (front, 0):
             self.event_waits.setdefault(front, []).append(
                 (cycle, "every event slot in use (events %s)" % ", ".join(map(str, in_use))))
+        # a beat that waited in its port until this edge did not move, though it is shown from here
         for message, place in places.items():
-            if self.place(message) == place and reasons[message] is not None:
+            stayed = self.place(message) == place or (place, self.place(message)) == ("waiting", "port")
+            if stayed and reasons[message] is not None:
                 record = self.records.setdefault((message.event, message.position), Record(message))
                 record.waits.append((cycle, reasons[message]))
         self.record(self.cycle)
@@ -287,25 +330,115 @@ def report(block, first, last):
     return lines
 
 
+# RTL trace of tb/trace_tb.sv, in the same columns
+
+RTL_EVENT = re.compile(r"^event (\d+): descriptor at edge (\d+) of the stream, taken by expansion at ([+-]\d+), "
+                       r"first report latency (-?\d+)")
+RTL_MESSAGE = re.compile(r"^(\d+)\.(buy copy [01]|sell copy [01]|buy|sell)\s+0x([0-9a-f]{3})\s+(.*?)\s+lane (-?\d+)$")
+
+
+def read_rtl_trace(path):
+    events = {}
+    messages = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.rstrip()
+            match = RTL_EVENT.match(line)
+            if match:
+                events[int(match.group(1))] = {"descriptor": int(match.group(2)),
+                                               "taken": int(match.group(3)),
+                                               "latency": int(match.group(4))}
+                continue
+            match = RTL_MESSAGE.match(line)
+            if match:
+                values = match.group(4).split()
+                assert len(values) == len(COLUMNS), "columns of %r" % line
+                messages[(int(match.group(1)), NAMES.index(match.group(2)))] = {
+                    "session": int(match.group(3), 16), "lane": int(match.group(5)),
+                    "edges": {column: int(value) for column, value in zip(COLUMNS, values) if value != "-"}}
+    return events, messages
+
+
+def compare(block, events, messages):
+    lines = []
+    offsets = {}
+    differing = 0
+    latencies = model.report_latency(block)
+    for event_index, figures in sorted(events.items()):
+        origin = block.accepted[event_index]
+        mine = {"descriptor": origin - block.accepted[0],
+                "taken": block.taken.get(event_index, origin) - origin,
+                "latency": latencies.get(event_index)}
+        for key in ("descriptor", "taken", "latency"):
+            if mine[key] != figures[key]:
+                lines.append("event %d %s: model %s, RTL %s" % (event_index, key, mine[key], figures[key]))
+        for position in range(len(NAMES)):
+            name = "%d.%s" % (event_index, NAMES[position])
+            record = block.records.get((event_index, position))
+            theirs = messages.get((event_index, position))
+            if record is None or theirs is None:
+                lines.append("%s: not in the %s trace" % (name, "model" if record is None else "RTL"))
+                differing += 1
+                continue
+            parts = []
+            if record.message.session != theirs["session"]:
+                parts.append("session 0x%03x, RTL 0x%03x" % (record.message.session, theirs["session"]))
+            for column in COLUMNS:
+                mine_edge = record.edges[column] - origin if column in record.edges else None
+                their_edge = theirs["edges"].get(column)
+                if mine_edge != their_edge:
+                    parts.append("%s %s, RTL %s" % (column, "-" if mine_edge is None else "%+d" % mine_edge,
+                                                    "-" if their_edge is None else "%+d" % their_edge))
+                    if mine_edge is not None and their_edge is not None:
+                        offsets.setdefault(column, []).append(their_edge - mine_edge)
+            if record.lane != theirs["lane"]:
+                parts.append("lane %s, RTL %d" % (record.lane, theirs["lane"]))
+            if parts:
+                differing += 1
+                lines.append("%-16s model %s" % (name, "; ".join(parts)))
+    summary = ["%d events, %d messages, %d messages differ" % (len(events), len(messages), differing)]
+    for column in COLUMNS:
+        if column in offsets:
+            summary.append("%s: %d messages, RTL minus model %+d to %+d"
+                           % (column, len(offsets[column]), min(offsets[column]), max(offsets[column])))
+    return summary + lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="cycle trace of one event in the block model")
     parser.add_argument("--file", default=gen_streams.OUTPUT)
     parser.add_argument("--stream", type=int, default=0)
     parser.add_argument("--event", type=int, help="event of the stream, its last by default")
     parser.add_argument("--ahead", type=int, default=2, help="events ahead of it to show")
+    parser.add_argument("--rule", choices=["wait", "transfer"], default="wait",
+                        help="start rule of the block as built (wait) or of release 1.0 (transfer)")
+    parser.add_argument("--compare", metavar="TRACE",
+                        help="compare every message with an RTL trace of tb/trace_tb.sv instead")
     arguments = parser.parse_args()
 
     entry = gen_streams.read_streams(arguments.file)[arguments.stream]
     stream = entry["stream"]
     block = TracedBlock(stream.tables(), stream.model_events(), gen_streams.LANES,
-                        spacing=entry["spacing"])
+                        spacing=entry["spacing"], start_rule=arguments.rule)
     block.run()
+    if arguments.compare:
+        print("stream %d, model with the %s rule against %s" % (arguments.stream, arguments.rule,
+                                                                 arguments.compare))
+        print("\n".join(compare(block, *read_rtl_trace(arguments.compare))))
+        return
+
     event = len(stream.events) - 1 if arguments.event is None else arguments.event
-    print("stream %d, %d events one every %d cycles, %d lanes, model figure in the file %d cycles"
-          % (arguments.stream, len(stream.events), entry["spacing"], gen_streams.LANES, entry["latency"]))
-    print("edges relative to each event's descriptor transfer: push into the bank request queue, "
-          "issue of the read, loop register and result queue, lane queue, build stage, beat 0 in the "
-          "lane output, start permission, beat 0 in the port register")
+    print("stream %d, %d events one every %d cycles, %d lanes, %s rule, model figure in the file %d cycles"
+          % (arguments.stream, len(stream.events), entry["spacing"], gen_streams.LANES, arguments.rule,
+             entry["latency"]))
+    if arguments.rule == "wait":
+        print("edges relative to each event's descriptor transfer: push into the bank request queue, "
+              "issue of the read, loop register and result queue, lane queue, build stage, beat 0 in the "
+              "lane output, the previous first beat of the session has left, beat 0 shown on its port")
+    else:
+        print("edges relative to each event's descriptor transfer: push into the bank request queue, "
+              "issue of the read, loop register and result queue, lane queue, build stage, beat 0 in the "
+              "lane output, start permission, beat 0 in the port register")
     print()
     print("\n".join(report(block, max(0, event - arguments.ahead), event)))
 
