@@ -67,7 +67,12 @@ tracking masks and the registered start        that stream, because a session's 
 permission are removed                         edges apart and a held first beat stopped its lane
 =============================================  ==============================================================  ===============================================
 
-The bench figures are from ``make tb-sim`` on commit ``63be1ae``. Coverage stayed full (965 of 965 lines and 358 of 358 branches), and the mutant checks caught 30 of 30 and 20 of 20, in ``make signoff-function`` on the same RTL. MUTANT_SEED_PLACEHOLDER
+The bench figures are from ``make tb-sim`` on commit ``63be1ae``. Coverage stayed full (965 of 965 lines and 358 of 358 branches), and the mutant checks caught 30 of 30 and 20 of 20, in ``make signoff-function`` on the same RTL. Two more draws were taken on that RTL (``signoff run --only mutants --seed 2`` and ``--seed 3``), and each left two survivors:
+
+- seed 2: ``entry_first[read_pointer]`` of port 0 stuck at 1 in the first-beat compare of the wait flags (``erg_egress.sv``). A beat that is not a first beat then counts as one, but a wait flag names a message whose first beat has not left, and that message's later beats cannot leave before it, while its tag is not reused before its last beat has left. No stream can tell this mutant from the design.
+- seed 2: ``table_perform`` stuck at 0 as the enable of ``stage_read`` (``erg_expand.sv``), the survivor of release 1.0 described above.
+- seed 3: ``reg_ack`` stuck at 1 in ``reg_ack | request`` (``erg_reg_port.sv``), which lets a done bit left from an access abandoned by a register-port reset raise ``reg_ack`` without a request. The bench does not reset the register port while an access is done and not yet acknowledged, so this survivor needs a test (open).
+- seed 3: ``table_busy`` never set (``erg_expand.sv``). A table access held in ``tbl_valid`` until its done is then taken a second time in the cycles between its perform and its done, and performed again with the same word a few cycles later, before the register port can start another access. A second write of the same word and a second read into the same staging register change nothing at the ports.
 
 A first version of the change, never committed, kept the masks with the meaning "entered a port buffer" and let a first beat enter one edge after the previous one had entered. The mutant check left two survivors in that logic (``take_hit`` inverted in ``erg_seq_bank.sv`` and the entry bypass stuck at 1 in ``erg_egress.sv``), which showed that with four lanes the masks decide nothing: lanes are filled in dispatch order and each port takes from one lane, so a waiting first beat never holds a port against the message that it waits for. The masks were therefore removed, and only the shared port 0 of the five-lane configuration keeps a first beat out until the previous one has left (the Urial-ERG specification, section Tracking and order).
 
