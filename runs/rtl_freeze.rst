@@ -71,7 +71,7 @@ The bench figures are from ``make tb-sim`` on commit ``63be1ae``. Coverage staye
 
 - seed 2: ``entry_first[read_pointer]`` of port 0 stuck at 1 in the first-beat compare of the wait flags (``erg_egress.sv``). A beat that is not a first beat then counts as one, but a wait flag names a message whose first beat has not left, and that message's later beats cannot leave before it, while its tag is not reused before its last beat has left. No stream can tell this mutant from the design.
 - seed 2: ``table_perform`` stuck at 0 as the enable of ``stage_read`` (``erg_expand.sv``), the survivor of release 1.0 described above.
-- seed 3: ``reg_ack`` stuck at 1 in ``reg_ack | request`` (``erg_reg_port.sv``), which lets a done bit left from an access abandoned by a register-port reset raise ``reg_ack`` without a request. The bench does not reset the register port while an access is done and not yet acknowledged, so this survivor needs a test (open).
+- seed 3: ``reg_ack`` stuck at 1 in ``reg_ack | request`` (``erg_reg_port.sv``), so that ``reg_ack`` follows the synchronized done bit alone. The two differ only while the done bit is seen with neither a request nor an acknowledge, which needs a done bit left over from an access that a register-port reset abandoned. The reset clears the request register at once, ``clk_core`` clears the done bit within three of its cycles of the synchronized request falling, and the synchronized done bit follows within two ``clk_reg`` cycles, so the done bit has fallen before the shortest reset of four ``clk_reg`` cycles ends. The bench's ``test=reg_handshake`` resets the register port at each offset from 0 to 16 cycles into an access and checks that ``reg_ack`` is never high without a request, and it does not tell this mutant from the design either. It could be told apart only with a reset shorter than the interface allows or with ``clk_core`` stopped.
 - seed 3: ``table_busy`` never set (``erg_expand.sv``). A table access held in ``tbl_valid`` until its done is then taken a second time in the cycles between its perform and its done, and performed again with the same word a few cycles later, before the register port can start another access. A second write of the same word and a second read into the same staging register change nothing at the ports.
 
 A first version of the change, never committed, kept the masks with the meaning "entered a port buffer" and let a first beat enter one edge after the previous one had entered. The mutant check left two survivors in that logic (``take_hit`` inverted in ``erg_seq_bank.sv`` and the entry bypass stuck at 1 in ``erg_egress.sv``), which showed that with four lanes the masks decide nothing: lanes are filled in dispatch order and each port takes from one lane, so a waiting first beat never holds a port against the message that it waits for. The masks were therefore removed, and only the shared port 0 of the five-lane configuration keeps a first beat out until the previous one has left (the Urial-ERG specification, section Tracking and order).
