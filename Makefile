@@ -52,6 +52,7 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 include tb/tb.mk
+include tb/lanes.mk
 include model/model.mk
 include flow/flow.mk
 include flow/final.mk

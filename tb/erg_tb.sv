@@ -33,6 +33,7 @@ module erg_tb;
   real   period_ns = 0.888;
   string test = "workload";
   int    seed = 1;
+  int    lanes = 4;
   real   watchdog_ns = 3000000.0;
 
   // clocks
@@ -843,6 +844,21 @@ module erg_tb;
     end
   endfunction
 
+  // first beats of one session as the ports show them, with the number read from the beat
+  typedef struct packed {
+    logic [2:0]  port;
+    longint      shown;
+    longint      transfer;
+    logic [31:0] seq;
+  } start_t;
+
+  int     watch_session = -1;
+  start_t watch_starts [$];
+
+  function automatic logic [31:0] message_number(logic [255:0] data);
+    return {data[87:80], data[95:88], data[103:96], data[111:104]};
+  endfunction
+
   always @(posedge clk_core) begin
     int started_sessions [$];
     started_sessions.delete();
@@ -870,6 +886,9 @@ module erg_tb;
           end
           started_sessions.push_back(int'(eg_session[p]));
           if (freeze_on_first) frozen = 1'b1;
+          if (int'(eg_session[p]) == watch_session) begin
+            watch_starts.push_back({3'(p), port_shown[p], cycle, message_number(eg_data[p])});
+          end
         end
         egress_beat(p);
       end
@@ -883,11 +902,20 @@ module erg_tb;
   bit         ready_low = 1'b0;
   logic [3:0] port_stuck = 4'b0000;
   logic [3:0] port_single = 4'b0000;
+  int         port_beats [4] = '{default: 0};
+
+  // Every port is held until the first beat of catch_session is shown, then only its port, for
+  // catch_edges edges in all, or until catch_session is cleared when catch_edges is 0.
+  int         catch_session = -1;
+  int         catch_edges = 0;
+  int         catch_port = -1;
+  int         catch_left = 0;
 
   always @(posedge clk_core) begin
     logic [3:0] ready;
     for (int p = 0; p < 4; p++) begin
       if (eg_valid[p] && eg_ready[p] && eg_last[p]) port_single[p] = 1'b0;
+      if (eg_valid[p] && eg_ready[p] && port_beats[p] > 0) port_beats[p]--;
       if (stall_left[p] > 0) begin
         stall_left[p]--;
         ready[p] = 1'b0;
@@ -899,6 +927,23 @@ module erg_tb;
       end
     end
     if (ready_low || frozen) ready = 4'b0000;
+    if (catch_session >= 0) begin
+      for (int p = 0; p < 4; p++) begin
+        if (catch_port < 0 && eg_valid[p] && eg_first[p] && int'(eg_session[p]) == catch_session) begin
+          catch_port = p;
+          catch_left = catch_edges - 1;
+        end
+      end
+      if (catch_port < 0) begin
+        ready = 4'b0000;
+      end else if (catch_left == 0) begin
+        catch_session = -1;
+      end else begin
+        ready[catch_port] = 1'b0;
+        if (catch_left > 0) catch_left--;
+      end
+    end
+    for (int p = 0; p < 4; p++) if (port_beats[p] > 0) ready[p] = 1'b1;
     eg_ready <= (ready | port_single) & ~port_stuck;
   end
 
@@ -1141,6 +1186,59 @@ module erg_tb;
       port_single[p] = 1'b1;
       while (port_single[p] && cycle - start < 200) @(posedge clk_core);
       port_single[p] = 1'b0;
+    endtask
+
+    task watch(int session);
+      watch_session = session;
+      watch_starts.delete();
+    endtask
+
+    // hold every port until the session's next first beat is shown, then its port alone
+    task catch_first(int session, int edges);
+      catch_port = -1;
+      catch_edges = edges;
+      catch_session = session;
+    endtask
+
+    task wait_caught(string label);
+      longint start = cycle;
+      while (catch_port < 0 && cycle - start < 400) @(posedge clk_core);
+      if (catch_port < 0) fail($sformatf("%s: first beat of session 0x%03h not shown within 400 cycles", label, catch_session));
+    endtask
+
+    // The session's first beats in transfer order against its numbers in the order they were given.
+    // Pairs are checked for two ports with four lanes only, since lanes 0 and 4 share port 0.
+    task check_starts(string label, logic [31:0] numbers [$], bit pairs_apart = 1'b0);
+      string text = "";
+      foreach (watch_starts[i]) text = {text, $sformatf(" %08h on port %0d at cycle %0d;", watch_starts[i].seq, watch_starts[i].port, watch_starts[i].transfer)};
+      $display("%s: session 0x%03h first beats%s", label, watch_session, text);
+      if (watch_starts.size() != numbers.size()) begin
+        fail($sformatf("%s: %0d first beats of session 0x%03h transferred, expected %0d", label, watch_starts.size(),
+                       watch_session, numbers.size()));
+        return;
+      end
+      foreach (numbers[i]) begin
+        if (watch_starts[i].seq !== numbers[i]) begin
+          fail($sformatf("%s: first beat %0d of session 0x%03h carries MsgSeqNum %08h, the number given %0d-th is %08h",
+                         label, i, watch_session, watch_starts[i].seq, i, numbers[i]));
+        end
+        if (i > 0 && watch_starts[i].transfer <= watch_starts[i - 1].transfer) begin
+          fail($sformatf("%s: first beat %0d of session 0x%03h left at cycle %0d, not after the one before at %0d",
+                         label, i, watch_session, watch_starts[i].transfer, watch_starts[i - 1].transfer));
+        end
+        if (pairs_apart && lanes == 4 && i % 2 == 1 && watch_starts[i].port == watch_starts[i - 1].port) begin
+          fail($sformatf("bench: %s: messages %0d and %0d of session 0x%03h both left on port %0d", label, i - 1, i,
+                         watch_session, watch_starts[i].port));
+        end
+      end
+    endtask
+
+    task release_beats(int p, int count);
+      longint start = cycle;
+      port_beats[p] = count;
+      while (port_beats[p] > 0 && cycle - start < 200) @(posedge clk_core);
+      if (port_beats[p] > 0) fail($sformatf("bench: port %0d passed %0d of %0d beats", p, count - port_beats[p], count));
+      port_beats[p] = 0;
     endtask
 
     task throttle(int depth);
@@ -1774,7 +1872,9 @@ module erg_tb;
       span = event_descriptor_cycle[ring(first + events - 1)] - event_descriptor_cycle[ring(first + warmup)];
       interval = real'(span) / real'(events - 1 - warmup);
       $display("%s: rated check, one event taken every %0.3f cycles, input backlog at most %0d beats", label, interval, backlog);
-      if (interval > 5.01 || backlog > 3) begin
+
+      // the rate is rated for four lanes, and five share port 0
+      if (lanes == 4 && (interval > 5.01 || backlog > 3)) begin
         fail($sformatf("%s: full fan-out events offered every 5 cycles taken every %0.3f cycles with %0d beats waiting",
                        label, interval, backlog));
       end
@@ -3195,6 +3295,122 @@ module erg_tb;
       held[session].delete();
     endfunction
 
+    // Session 0x011 is the buy session of one event and the sell session of the next. The next
+    // descriptor follows 3 to 8 cycles later and the first report's port is held for 0 to 6 edges,
+    // so the second report is numbered before, at and after the edge that counts the first one's
+    // start, and with the longer holds it also waits on its port. It must be shown by the edge after
+    // the first one's first beat leaves, or as soon as it is shown on an idle block if that is later.
+    task start_after_report(int quiet);
+      int          session = 'h011;
+      int          first_sell = 'h022;
+      int          second_buy = 'h033;
+      int          alone;
+      logic [31:0] numbers [$];
+      $display("protocol: one session's reports in two events, the first held 0 to 6 edges");
+      if (!session_loaded[session]) load_session(session, 1'b1);
+      if (!session_loaded[first_sell]) load_session(first_sell, 1'b1);
+      if (!session_loaded[second_buy]) load_session(second_buy, 1'b1);
+      close_windows();
+
+      // the second report alone
+      watch(session);
+      push_event(second_buy, quiet, session, quiet, 0);
+      quiesce();
+      if (watch_starts.size() != 1) begin
+        fail("bench: protocol: the second report alone was not seen");
+        return;
+      end
+      alone = int'(watch_starts[0].shown - event_descriptor_cycle[ring(next_event - 1)]);
+
+      for (int gap = 3; gap <= 8; gap++) begin
+        for (int hold = 0; hold <= 6; hold++) begin
+          int unsigned first;
+          longint      descriptor [2];
+          longint      limit;
+          numbers = '{next_seq[session], following(next_seq[session])};
+          watch(session);
+          if (hold > 0) catch_first(session, hold);
+          first = next_event;
+          push_event(session, quiet, first_sell, quiet, gap % 8);
+          wait_cycles(gap);
+          push_event(second_buy, quiet, session, quiet, hold);
+          quiesce();
+          catch_session = -1;
+          check_starts($sformatf("protocol: reports %0d cycles apart, first held %0d", gap, hold), numbers);
+          if (watch_starts.size() != 2) continue;
+          descriptor[0] = event_descriptor_cycle[ring(first)];
+          descriptor[1] = event_descriptor_cycle[ring(first + 1)];
+          if (descriptor[1] - descriptor[0] != gap) fail($sformatf("bench: protocol: descriptors %0d cycles apart, not %0d", descriptor[1] - descriptor[0], gap));
+          if (watch_starts[0].transfer - watch_starts[0].shown != hold) begin
+            fail($sformatf("bench: protocol: first report held %0d edges, not %0d", watch_starts[0].transfer - watch_starts[0].shown, hold));
+          end
+
+          // with five lanes, port 0 takes a first beat only after its previous one has left
+          limit = watch_starts[0].transfer + ((lanes == 5 && watch_starts[1].port == 0) ? 2 : 1);
+          if (descriptor[1] + alone > limit) limit = descriptor[1] + alone;
+          $display("protocol: gap %0d, hold %0d: first report left %0d cycles after its descriptor, second shown %0d after its descriptor on port %0d, %0d after the first left",
+                   gap, hold, watch_starts[0].transfer - descriptor[0], watch_starts[1].shown - descriptor[1], watch_starts[1].port,
+                   watch_starts[1].shown - watch_starts[0].transfer);
+          if (watch_starts[1].shown > limit) begin
+            fail($sformatf("protocol: second report of session 0x%03h shown %0d cycles after its descriptor and %0d after the first one's first beat left, limit %0d",
+                           session, watch_starts[1].shown - descriptor[1], watch_starts[1].shown - watch_starts[0].transfer,
+                           limit - watch_starts[0].transfer));
+          end
+        end
+      end
+      watch(-1);
+    endtask
+
+    // Five lanes share port 0, lanes 0 and 4. Two events put one message into each of lanes 0 to 3
+    // behind held ports, so that lane 4 and then lane 0 rank lowest. A report to a disabled session
+    // ahead of messages N and N+1 of session 0x011 leaves one of lanes 0 and 4 out of the next push
+    // without filling it, so N and N+1 land in different lanes of port 0. Port 0 has served the
+    // other lane last, so its turn falls on the lane whose first beat waits for N.
+    task shared_port_zero(int quiet, int dead);
+      int session = 'h011;
+      int last_served = 'h045;
+      int copy_firm = fresh_firm();
+      int filler [$];
+      foreach (pool_sessions[i]) begin
+        if (pool_sessions[i] != session && pool_sessions[i] != last_served) filler.push_back(pool_sessions[i]);
+      end
+      load_firm(copy_firm, make_subscription(1'b1, session, 1'b0, 0));
+      close_windows();
+      for (int turn = 0; turn < 2; turn++) begin
+        logic [31:0] numbers [$] = '{next_seq[session], following(next_seq[session])};
+        $display("protocol: port 0 serves lane %0d last, then meets messages N and N+1 of session 0x%03h", turn == 0 ? 4 : 0, session);
+        watch(session);
+        ready_low = 1'b1;
+        push_event(filler[0], quiet, filler[1], quiet, 0);
+        wait_cycles(30);
+        push_event(filler[2], quiet, filler[3], quiet, 1);
+        wait_cycles(30);
+
+        // lane 4 takes the next message, and port 0 passes its first beat after lane 0's message
+        if (turn == 0) begin
+          push_event(last_served, quiet, dead, quiet, 2);
+          wait_cycles(30);
+          release_beats(0, 4);
+        end
+        push_event(dead, copy_firm, session, quiet, 3);
+        wait_cycles(40);
+        if (watch_starts.size() != 0) fail("bench: protocol: a message of session 0x011 left while every port was held");
+        ready_low = 1'b0;
+        drain();
+        check_starts("protocol: N and N+1 in the two lanes of port 0", numbers);
+        if (watch_starts.size() == 2) begin
+          $display("protocol: N left on port %0d and N+1 on port %0d, %0d edges later", watch_starts[0].port, watch_starts[1].port,
+                   watch_starts[1].transfer - watch_starts[0].transfer);
+          if (lanes == 5 && (watch_starts[0].port != 0 || watch_starts[1].port != 0)) begin
+            fail($sformatf("bench: protocol: with five lanes N and N+1 left on ports %0d and %0d, not both on port 0",
+                           watch_starts[0].port, watch_starts[1].port));
+          end
+        end
+        quiesce();
+      end
+      watch(-1);
+    endtask
+
     task test_protocol();
       int bank0 [12] = '{'h000, 'h004, 'h008, 'h00c, 'h010, 'h014, 'h018, 'h01c, 'h020, 'h024, 'h028, 'h02c};
       int hot = 'h044;
@@ -3404,6 +3620,10 @@ module erg_tb;
       end
       table_check(TABLE_SEQUENCE, hot);
       check_counters();
+
+      start_after_report(quiet);
+      shared_port_zero(quiet, dead);
+      check_counters();
     endtask
   endclass
 
@@ -3413,6 +3633,7 @@ module erg_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
     void'($urandom(seed));
     $display("test %s seed %0d clk_core %0.3f ns", test, seed, period_ns);
     run.power_up();
