@@ -339,6 +339,10 @@ module erg_tb;
   int          open_fee_windows [$];
   int          open_sub_windows [$];
 
+  // A directed case may change a session's enable while its only messages in flight already have
+  // their numbers, because those keep them whatever the write.
+  bit          in_flight_numbered = 1'b0;
+
   // messages that met an open table write, by the entry they carried
   int     window_old = 0;
   int     window_new = 0;
@@ -1367,7 +1371,7 @@ module erg_tb;
           seq_window_deadline[index] = NO_DEADLINE;
         end
         TABLE_TEMPLATE: begin
-          if (session_loaded[index] && session_enabled(10'(index)) != data[112] && outstanding() != 0) begin
+          if (session_loaded[index] && session_enabled(10'(index)) != data[112] && outstanding() != 0 && !in_flight_numbered) begin
             fail($sformatf("bench: enable of session 0x%03h changed with traffic in flight", index));
           end
           if (!template_window[index]) open_template_windows.push_back(index);
@@ -2401,6 +2405,27 @@ module erg_tb;
       for (int i = 0; i < 8; i++) push_event(s[6], f_none, s[6], f_none, 3'(i));
       quiesce();
 
+      // Two messages of one session in each event, across the wrap and on two ports each time. First
+      // beats must follow the order in which the numbers were given, not their values.
+      begin
+        int          pair_session = fresh_session(2);
+        int          f_double = fresh_firm();
+        logic [31:0] numbers [$];
+        load_session(pair_session, 1'b1, 32'hffff_ffff);
+        load_firm(f_double, make_subscription(1'b1, pair_session, 1'b1, pair_session));
+        close_windows();
+        numbers.push_back(32'hffff_ffff);
+        for (int i = 1; i < 6; i++) numbers.push_back(following(numbers[i - 1]));
+        watch(pair_session);
+        push_event(pair_session, f_none, pair_session, f_none, 0);
+        push_event(s[0], f_double, s[1], f_none, 1);
+        push_event(pair_session, f_none, pair_session, f_none, 2);
+        quiesce();
+        check_starts("fanout: six messages across the wrap", numbers, 1'b1);
+        watch(-1);
+        table_check(TABLE_SEQUENCE, pair_session);
+      end
+
       // sequence wrap
       table_write(TABLE_SEQUENCE, wrap_session, {96'h0, 32'hffff_fffe});
       for (int i = 0; i < 3; i++) push_event(wrap_session, f_none, s[6], f_entry0, 3'(i));
@@ -2510,6 +2535,58 @@ module erg_tb;
         end
       join
       quiesce();
+      check_counters();
+
+      // Messages N, N+1 and N+2 of one session on three ports, with N's port held for 1,000 cycles
+      // while other traffic fills the block. Once it is ready the three first beats must leave on
+      // consecutive edges.
+      $display("backpressure: one session's first beats on three ports, the first port held");
+      begin
+        int          session = fresh_session(1);
+        int          quiet_firm = fresh_firm();
+        int          refused = 0;
+        logic [31:0] numbers [$];
+        load_session(session, 1'b1);
+        load_firm(quiet_firm, make_subscription(1'b0, 0, 1'b0, 0));
+        close_windows();
+        numbers.push_back(next_seq[session]);
+        for (int i = 1; i < 3; i++) numbers.push_back(following(numbers[i - 1]));
+        watch(session);
+        catch_first(session, 0);
+        push_event(session, quiet_firm, bank_sessions[0][0], quiet_firm, 0);
+        wait_caught("backpressure");
+        wait_cycles(20);
+        push_event(session, quiet_firm, bank_sessions[2][0], quiet_firm, 1);
+        wait_cycles(30);
+        push_event(session, quiet_firm, bank_sessions[3][0], quiet_firm, 2);
+        wait_cycles(30);
+        for (int i = 0; i < 40; i++) random_event();
+        for (int i = 0; i < 1000; i++) begin
+          @(posedge clk_core);
+          if (!in_ready) refused++;
+        end
+        $display("backpressure: in_ready low in %0d of the 1,000 cycles that port %0d was held, %0d ingress beats waiting",
+                 refused, catch_port, in_queue.size());
+        if (watch_starts.size() != 0) fail($sformatf("backpressure: session 0x%03h started a message while port %0d held its first", session, catch_port));
+        if (refused == 0) fail("bench: backpressure: the held port never filled the block");
+        catch_session = -1;
+        quiesce();
+        check_starts("backpressure: three first beats behind a held port", numbers);
+        if (watch_starts.size() == 3) begin
+          for (int i = 1; i < 3; i++) begin
+            if (watch_starts[i].transfer != watch_starts[0].transfer + i) begin
+              fail($sformatf("backpressure: first beat of MsgSeqNum %08h left %0d edges after the held one, expected %0d",
+                             watch_starts[i].seq, watch_starts[i].transfer - watch_starts[0].transfer, i));
+            end
+          end
+          if (watch_starts[0].port == watch_starts[1].port || watch_starts[0].port == watch_starts[2].port ||
+              watch_starts[1].port == watch_starts[2].port) begin
+            fail($sformatf("bench: backpressure: the three messages left on ports %0d, %0d and %0d", watch_starts[0].port,
+                           watch_starts[1].port, watch_starts[2].port));
+          end
+        end
+        watch(-1);
+      end
       check_counters();
     endtask
 
@@ -2732,6 +2809,30 @@ module erg_tb;
         quiesce();
         table_check(TABLE_SUBSCRIPTION, firm);
       end
+      // A sequence write of 5 while numbers 100 and 101 wait on held ports. The messages numbered
+      // 5 and 6 must start after 101, in the order the numbers were given.
+      begin
+        int          hot_session = fresh_session(3);
+        int          quiet_firm = fresh_firm();
+        logic [31:0] numbers [$] = '{32'd100, 32'd101, 32'd5, 32'd6};
+        load_session(hot_session, 1'b1, 32'd100);
+        load_firm(quiet_firm, make_subscription(1'b0, 0, 1'b0, 0));
+        close_windows();
+        watch(hot_session);
+        ready_low = 1'b1;
+        push_event(hot_session, quiet_firm, hot_session, quiet_firm, 0);
+        wait_cycles(60);
+        table_write(TABLE_SEQUENCE, hot_session, {96'h0, 32'd5});
+        push_event(hot_session, quiet_firm, hot_session, quiet_firm, 1);
+        wait_cycles(60);
+        if (watch_starts.size() != 0) fail("bench: tables: a message left while every port was held");
+        ready_low = 1'b0;
+        quiesce();
+        check_starts("tables: sequence write with two messages in flight", numbers, 1'b1);
+        watch(-1);
+        table_check(TABLE_SEQUENCE, hot_session);
+      end
+
       $display("tables: %0d messages met an open table write with the old entry and %0d with the new one", window_old, window_new);
       if (window_old == 0 || window_new == 0) fail("bench: table writes never met traffic in flight");
       check_counters();
@@ -2858,6 +2959,50 @@ module erg_tb;
       reg_expect(ADDR_STATUS, 32'h0, 32'h3);
       reg_expect(ADDR_LOST_COUNT, 32'h0);
       status_core_reset = 1'b0;
+
+      // A report dropped because its session's enable is cleared between two numbered messages takes
+      // no tracking entry, so the next message waits only for the one held on its port.
+      $display("core_reset: a report dropped between two numbered messages of its session");
+      begin
+        int           session = session_loaded['h011] ? fresh_session(1) : 'h011;
+        int           quiet_firm = fresh_firm();
+        logic [127:0] enabled_word;
+        logic [31:0]  numbers [$];
+        load_session(session, 1'b1);
+        load_firm(quiet_firm, make_subscription(1'b0, 0, 1'b0, 0));
+        close_windows();
+        enabled_word = table_template[session];
+        in_pause = 1'b1;
+        core_reset();
+        check_lost();
+        in_pause = 1'b0;
+        numbers = '{next_seq[session], following(next_seq[session])};
+        watch(session);
+        catch_first(session, 0);
+        push_event(session, quiet_firm, pool_sessions[0], quiet_firm, 1);
+        wait_caught("core_reset");
+        wait_cycles(20);
+        in_flight_numbered = 1'b1;
+        table_write(TABLE_TEMPLATE, session, enabled_word & ~(128'h1 << 112));
+        push_event(session, quiet_firm, pool_sessions[1], quiet_firm, 2);
+        wait_cycles(60);
+        table_write(TABLE_TEMPLATE, session, enabled_word);
+        in_flight_numbered = 1'b0;
+        push_event(session, quiet_firm, pool_sessions[2], quiet_firm, 3);
+        wait_cycles(60);
+        if (watch_starts.size() != 0) fail($sformatf("core_reset: session 0x%03h started a message while port %0d held its first", session, catch_port));
+        catch_session = -1;
+        quiesce();
+        check_starts("core_reset: report dropped between two numbered messages", numbers);
+        watch(-1);
+        reg_expect(ADDR_DROP_COUNT, 32'd1);
+        check_counters();
+        in_pause = 1'b1;
+        core_reset();
+        reg_expect(ADDR_LOST_COUNT, 32'h0);
+        check_lost();
+        in_pause = 1'b0;
+      end
 
       // a core reset between staging and commit
       $display("core_reset: a reset between staging and commit");
