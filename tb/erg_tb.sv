@@ -23,7 +23,8 @@ module erg_tb;
   localparam int TABLE_SUBSCRIPTION = 2;
   localparam int TABLE_FEE          = 3;
 
-  localparam int EVENT_RING = 16384;
+  localparam int EVENT_RING = 32768;
+  localparam int CHAINED_RANDOM_EVENTS = 20000;
   localparam int NO_DEADLINE = 32'h7fffffff;
 
   localparam logic [127:0] TEMPLATE_MASK     = ~(128'hfe << 112);
@@ -294,6 +295,7 @@ module erg_tb;
   int           event_first_report [EVENT_RING];
   int           event_sent [EVENT_RING];
   int           event_latency [EVENT_RING];
+  int           event_after_previous [EVENT_RING];
   bit           event_conflict_free [EVENT_RING];
   int           event_fee_choice [EVENT_RING][2];
   int           event_sub_choice [EVENT_RING][2];
@@ -353,6 +355,7 @@ module erg_tb;
   int           model_pend_total = 0;
 
   // egress port state
+  longint       session_started [1024] = '{default: -1000000};
   bit           port_busy [4] = '{default: 0};
   bit           port_unexpected [4] = '{default: 0};
   int           port_beat [4] = '{default: 0};
@@ -435,6 +438,7 @@ module erg_tb;
     event_first_report[r] = -1;
     event_sent[r] = 0;
     event_latency[r] = -1;
+    event_after_previous[r] = -1;
     for (int side = 0; side < 2; side++) begin
       event_fee_choice[r][side] = -1;
       event_sub_choice[r][side] = -1;
@@ -789,6 +793,7 @@ module erg_tb;
 
     if (event_first_report[r] == int'(message.position) && !message.copy) begin
       event_latency[r] = int'(port_shown[p] - 1 - event_descriptor_cycle[r]);
+      event_after_previous[r] = int'(port_shown[p] - session_started[session]);
     end
   endfunction
 
@@ -895,6 +900,7 @@ module erg_tb;
           end
         end
         egress_beat(p);
+        if (eg_first[p]) session_started[eg_session[p]] = cycle;
       end
     end
   end
@@ -2165,6 +2171,111 @@ module erg_tb;
       end
     endtask
 
+    // Each event's buy session is one of the previous event's six destinations, drawn at random, so
+    // a report meets earlier messages of its session from every position of the event before. The
+    // buy firm's two copies share a bank or not at random, which moves the copies by an expansion
+    // cycle. Events are offered every 5 cycles with every bank at two messages or fewer.
+    task chained_random_run(int events, output int worst);
+      int          warmup = 10;
+      int unsigned first = next_event;
+      int          shared_firms [$];
+      int          split_firms [$];
+      int          all_firms [$];
+      int          previous [6];
+      int          backlog = 0;
+      int          shortfall = 0;
+      int          measured;
+      longint      span;
+      real         interval;
+
+      // firms with both copies on one bank, to one session or to two
+      for (int b = 0; b < 4; b++) begin
+        for (int k = 0; k < 2; k++) begin
+          int f = fresh_firm();
+          int s0 = bank_sessions[b][2 + 3 * k];
+          load_firm(f, make_subscription(1'b1, s0, 1'b1, k == 0 ? s0 : bank_sessions[b][3 + 3 * k]));
+        end
+      end
+      quiesce();
+      for (int f = 0; f < 256; f++) begin
+        logic [63:0] word = table_subscription[f];
+        if (!firm_loaded[f] || !word[15] || !word[31] || !session_enabled(word[9:0]) || !session_enabled(word[25:16])) continue;
+        if (word[1:0] == word[17:16]) shared_firms.push_back(f);
+        else split_firms.push_back(f);
+        all_firms.push_back(f);
+      end
+
+      previous[0] = pool_sessions[$urandom_range(pool_sessions.size() - 1)];
+      for (int i = 1; i < 6; i++) previous[i] = previous[0];
+      for (int i = 0; i < events; i++) begin
+        int  buy = previous[$urandom_range(5)];
+        int  buy_firm;
+        int  sell_firm;
+        int  counts [4];
+        bit  found = 1'b0;
+        int  bank;
+        for (int attempt = 0; attempt < 100 && !found; attempt++) begin
+          logic [63:0] words [2];
+          if ($urandom_range(1)) buy_firm = shared_firms[$urandom_range(shared_firms.size() - 1)];
+          else buy_firm = split_firms[$urandom_range(split_firms.size() - 1)];
+          sell_firm = all_firms[$urandom_range(all_firms.size() - 1)];
+          words[0] = table_subscription[buy_firm];
+          words[1] = table_subscription[sell_firm];
+          counts = '{0, 0, 0, 0};
+          counts[buy % 4]++;
+          for (int side = 0; side < 2; side++) begin
+            counts[words[side][1:0]]++;
+            counts[words[side][17:16]]++;
+          end
+          found = counts[0] <= 2 && counts[1] <= 2 && counts[2] <= 2 && counts[3] <= 2;
+        end
+        if (!found) begin
+          fail($sformatf("bench: no event without a bank conflict for buy session 0x%03h", buy));
+          return;
+        end
+        do bank = $urandom_range(3); while (counts[bank] >= 2);
+        previous[0] = buy;
+        previous[1] = pool_session_on(bank);
+        previous[2] = int'(table_subscription[buy_firm][9:0]);
+        previous[3] = int'(table_subscription[buy_firm][25:16]);
+        previous[4] = int'(table_subscription[sell_firm][9:0]);
+        previous[5] = int'(table_subscription[sell_firm][25:16]);
+        push_event(buy, buy_firm, previous[1], sell_firm, $urandom_range(7));
+        wait_cycles(5);
+        if (i >= warmup && in_queue.size() > backlog) backlog = in_queue.size();
+      end
+      drain();
+      if (next_event - first != events) fail($sformatf("bench: random chained stream took %0d of %0d events", next_event - first, events));
+      for (int i = 0; i < events; i++) begin
+        int r = ring(first + i);
+        if (event_sent[r] != 6 || !event_conflict_free[r]) shortfall++;
+      end
+      span = event_descriptor_cycle[ring(first + events - 1)] - event_descriptor_cycle[ring(first + warmup)];
+      interval = real'(span) / real'(events - 1 - warmup);
+      worst = latency_over(first + warmup, events - warmup, measured);
+      $display("workload: chained at random, %0d firms with shared and %0d with split copy banks: worst report latency %0d cycles over %0d events, one taken every %0.3f cycles, input backlog at most %0d beats",
+               shared_firms.size(), split_firms.size(), worst, measured, interval, backlog);
+
+      // how closely each report followed the previous first beat of its session
+      begin
+        int after [7] = '{default: 0};
+        for (int i = warmup; i < events; i++) begin
+          int edges = event_after_previous[ring(first + i)];
+          if (edges >= 0) after[edges < 6 ? edges : 6]++;
+        end
+        $display("workload: chained at random, reports shown 1 to 5 and 6 or more edges after their session's previous first beat left: %0d %0d %0d %0d %0d %0d",
+                 after[1], after[2], after[3], after[4], after[5], after[6]);
+        if (after[0] > 0) fail($sformatf("random chained stream: %0d reports shown on the edge at which their session's previous first beat left", after[0]));
+      end
+      if (shortfall > 0) fail($sformatf("bench: %0d random chained events lack full fan-out or meet a bank conflict", shortfall));
+      if (measured != events - warmup) fail($sformatf("bench: random chained latency measured on %0d of %0d events", measured, events - warmup));
+      if (worst > 11) fail($sformatf("report latency %0d cycles on the random chained stream at one full fan-out event every 5 cycles, limit 11", worst));
+      if (interval > 5.0 || backlog > 3) begin
+        fail($sformatf("random chained stream: full fan-out events offered every 5 cycles taken every %0.3f cycles with %0d beats waiting",
+                       interval, backlog));
+      end
+    endtask
+
     // one stream of the file: its firms' subscription words, then its events at its own spacing
     task replay_stream(int base, output int worst);
       logic [79:0] header = stream_words[base];
@@ -2310,6 +2421,11 @@ module erg_tb;
         int stream_worst;
         replay_streams(stream_worst);
         if (stream_worst > worst) worst = stream_worst;
+      end
+      begin
+        int random_worst;
+        chained_random_run(CHAINED_RANDOM_EVENTS, random_worst);
+        if (random_worst > worst) worst = random_worst;
       end
       $display("FIGURE report_latency_chained_cycles %0d", worst);
       if (worst > 11) fail($sformatf("report latency %0d cycles on the chained-session streams at one full fan-out event every 5 cycles, limit 11", worst));
