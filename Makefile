@@ -54,6 +54,7 @@ model-test:
 
 include tb/tb.mk
 include tb/trace.mk
+include tb/lanes.mk
 include model/model.mk
 include flow/flow.mk
 include flow/final.mk

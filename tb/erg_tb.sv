@@ -23,7 +23,8 @@ module erg_tb;
   localparam int TABLE_SUBSCRIPTION = 2;
   localparam int TABLE_FEE          = 3;
 
-  localparam int EVENT_RING = 16384;
+  localparam int EVENT_RING = 32768;
+  localparam int CHAINED_RANDOM_EVENTS = 20000;
   localparam int NO_DEADLINE = 32'h7fffffff;
 
   localparam logic [127:0] TEMPLATE_MASK     = ~(128'hfe << 112);
@@ -33,6 +34,7 @@ module erg_tb;
   real   period_ns = 0.888;
   string test = "workload";
   int    seed = 1;
+  int    lanes = 4;
   real   watchdog_ns = 3000000.0;
 
   // clocks
@@ -293,6 +295,7 @@ module erg_tb;
   int           event_first_report [EVENT_RING];
   int           event_sent [EVENT_RING];
   int           event_latency [EVENT_RING];
+  int           event_after_previous [EVENT_RING];
   bit           event_conflict_free [EVENT_RING];
   int           event_fee_choice [EVENT_RING][2];
   int           event_sub_choice [EVENT_RING][2];
@@ -338,6 +341,10 @@ module erg_tb;
   int          open_fee_windows [$];
   int          open_sub_windows [$];
 
+  // A directed case may change a session's enable while its only messages in flight already have
+  // their numbers, because those keep them whatever the write.
+  bit          in_flight_numbered = 1'b0;
+
   // messages that met an open table write, by the entry they carried
   int     window_old = 0;
   int     window_new = 0;
@@ -348,6 +355,7 @@ module erg_tb;
   int           model_pend_total = 0;
 
   // egress port state
+  longint       session_started [1024] = '{default: -1000000};
   bit           port_busy [4] = '{default: 0};
   bit           port_unexpected [4] = '{default: 0};
   int           port_beat [4] = '{default: 0};
@@ -430,6 +438,7 @@ module erg_tb;
     event_first_report[r] = -1;
     event_sent[r] = 0;
     event_latency[r] = -1;
+    event_after_previous[r] = -1;
     for (int side = 0; side < 2; side++) begin
       event_fee_choice[r][side] = -1;
       event_sub_choice[r][side] = -1;
@@ -784,6 +793,7 @@ module erg_tb;
 
     if (event_first_report[r] == int'(message.position) && !message.copy) begin
       event_latency[r] = int'(port_shown[p] - 1 - event_descriptor_cycle[r]);
+      event_after_previous[r] = int'(port_shown[p] - session_started[session]);
     end
   endfunction
 
@@ -843,6 +853,21 @@ module erg_tb;
     end
   endfunction
 
+  // first beats of one session as the ports show them, with the number read from the beat
+  typedef struct packed {
+    logic [2:0]  port;
+    longint      shown;
+    longint      transfer;
+    logic [31:0] seq;
+  } start_t;
+
+  int     watch_session = -1;
+  start_t watch_starts [$];
+
+  function automatic logic [31:0] message_number(logic [255:0] data);
+    return {data[87:80], data[95:88], data[103:96], data[111:104]};
+  endfunction
+
   always @(posedge clk_core) begin
     int started_sessions [$];
     started_sessions.delete();
@@ -870,8 +895,12 @@ module erg_tb;
           end
           started_sessions.push_back(int'(eg_session[p]));
           if (freeze_on_first) frozen = 1'b1;
+          if (int'(eg_session[p]) == watch_session) begin
+            watch_starts.push_back({3'(p), port_shown[p], cycle, message_number(eg_data[p])});
+          end
         end
         egress_beat(p);
+        if (eg_first[p]) session_started[eg_session[p]] = cycle;
       end
     end
   end
@@ -883,11 +912,20 @@ module erg_tb;
   bit         ready_low = 1'b0;
   logic [3:0] port_stuck = 4'b0000;
   logic [3:0] port_single = 4'b0000;
+  int         port_beats [4] = '{default: 0};
+
+  // Every port is held until the first beat of catch_session is shown, then only its port, for
+  // catch_edges edges in all, or until catch_session is cleared when catch_edges is 0.
+  int         catch_session = -1;
+  int         catch_edges = 0;
+  int         catch_port = -1;
+  int         catch_left = 0;
 
   always @(posedge clk_core) begin
     logic [3:0] ready;
     for (int p = 0; p < 4; p++) begin
       if (eg_valid[p] && eg_ready[p] && eg_last[p]) port_single[p] = 1'b0;
+      if (eg_valid[p] && eg_ready[p] && port_beats[p] > 0) port_beats[p]--;
       if (stall_left[p] > 0) begin
         stall_left[p]--;
         ready[p] = 1'b0;
@@ -899,6 +937,23 @@ module erg_tb;
       end
     end
     if (ready_low || frozen) ready = 4'b0000;
+    if (catch_session >= 0) begin
+      for (int p = 0; p < 4; p++) begin
+        if (catch_port < 0 && eg_valid[p] && eg_first[p] && int'(eg_session[p]) == catch_session) begin
+          catch_port = p;
+          catch_left = catch_edges - 1;
+        end
+      end
+      if (catch_port < 0) begin
+        ready = 4'b0000;
+      end else if (catch_left == 0) begin
+        catch_session = -1;
+      end else begin
+        ready[catch_port] = 1'b0;
+        if (catch_left > 0) catch_left--;
+      end
+    end
+    for (int p = 0; p < 4; p++) if (port_beats[p] > 0) ready[p] = 1'b1;
     eg_ready <= (ready | port_single) & ~port_stuck;
   end
 
@@ -1143,6 +1198,59 @@ module erg_tb;
       port_single[p] = 1'b0;
     endtask
 
+    task watch(int session);
+      watch_session = session;
+      watch_starts.delete();
+    endtask
+
+    // hold every port until the session's next first beat is shown, then its port alone
+    task catch_first(int session, int edges);
+      catch_port = -1;
+      catch_edges = edges;
+      catch_session = session;
+    endtask
+
+    task wait_caught(string label);
+      longint start = cycle;
+      while (catch_port < 0 && cycle - start < 400) @(posedge clk_core);
+      if (catch_port < 0) fail($sformatf("%s: first beat of session 0x%03h not shown within 400 cycles", label, catch_session));
+    endtask
+
+    // The session's first beats in transfer order against its numbers in the order they were given.
+    // Pairs are checked for two ports with four lanes only, since lanes 0 and 4 share port 0.
+    task check_starts(string label, logic [31:0] numbers [$], bit pairs_apart = 1'b0);
+      string text = "";
+      foreach (watch_starts[i]) text = {text, $sformatf(" %08h on port %0d at cycle %0d;", watch_starts[i].seq, watch_starts[i].port, watch_starts[i].transfer)};
+      $display("%s: session 0x%03h first beats%s", label, watch_session, text);
+      if (watch_starts.size() != numbers.size()) begin
+        fail($sformatf("%s: %0d first beats of session 0x%03h transferred, expected %0d", label, watch_starts.size(),
+                       watch_session, numbers.size()));
+        return;
+      end
+      foreach (numbers[i]) begin
+        if (watch_starts[i].seq !== numbers[i]) begin
+          fail($sformatf("%s: first beat %0d of session 0x%03h carries MsgSeqNum %08h, the number given %0d-th is %08h",
+                         label, i, watch_session, watch_starts[i].seq, i, numbers[i]));
+        end
+        if (i > 0 && watch_starts[i].transfer <= watch_starts[i - 1].transfer) begin
+          fail($sformatf("%s: first beat %0d of session 0x%03h left at cycle %0d, not after the one before at %0d",
+                         label, i, watch_session, watch_starts[i].transfer, watch_starts[i - 1].transfer));
+        end
+        if (pairs_apart && lanes == 4 && i % 2 == 1 && watch_starts[i].port == watch_starts[i - 1].port) begin
+          fail($sformatf("bench: %s: messages %0d and %0d of session 0x%03h both left on port %0d", label, i - 1, i,
+                         watch_session, watch_starts[i].port));
+        end
+      end
+    endtask
+
+    task release_beats(int p, int count);
+      longint start = cycle;
+      port_beats[p] = count;
+      while (port_beats[p] > 0 && cycle - start < 200) @(posedge clk_core);
+      if (port_beats[p] > 0) fail($sformatf("bench: port %0d passed %0d of %0d beats", p, count - port_beats[p], count));
+      port_beats[p] = 0;
+    endtask
+
     task throttle(int depth);
       while (in_queue.size() > depth && !traffic_stop) @(posedge clk_core);
     endtask
@@ -1269,7 +1377,7 @@ module erg_tb;
           seq_window_deadline[index] = NO_DEADLINE;
         end
         TABLE_TEMPLATE: begin
-          if (session_loaded[index] && session_enabled(10'(index)) != data[112] && outstanding() != 0) begin
+          if (session_loaded[index] && session_enabled(10'(index)) != data[112] && outstanding() != 0 && !in_flight_numbered) begin
             fail($sformatf("bench: enable of session 0x%03h changed with traffic in flight", index));
           end
           if (!template_window[index]) open_template_windows.push_back(index);
@@ -1774,7 +1882,9 @@ module erg_tb;
       span = event_descriptor_cycle[ring(first + events - 1)] - event_descriptor_cycle[ring(first + warmup)];
       interval = real'(span) / real'(events - 1 - warmup);
       $display("%s: rated check, one event taken every %0.3f cycles, input backlog at most %0d beats", label, interval, backlog);
-      if (interval > 5.01 || backlog > 3) begin
+
+      // the rate is rated for four lanes, and five share port 0
+      if (lanes == 4 && (interval > 5.01 || backlog > 3)) begin
         fail($sformatf("%s: full fan-out events offered every 5 cycles taken every %0.3f cycles with %0d beats waiting",
                        label, interval, backlog));
       end
@@ -2061,6 +2171,111 @@ module erg_tb;
       end
     endtask
 
+    // Each event's buy session is one of the previous event's six destinations, drawn at random, so
+    // a report meets earlier messages of its session from every position of the event before. The
+    // buy firm's two copies share a bank or not at random, which moves the copies by an expansion
+    // cycle. Events are offered every 5 cycles with every bank at two messages or fewer.
+    task chained_random_run(int events, output int worst);
+      int          warmup = 10;
+      int unsigned first = next_event;
+      int          shared_firms [$];
+      int          split_firms [$];
+      int          all_firms [$];
+      int          previous [6];
+      int          backlog = 0;
+      int          shortfall = 0;
+      int          measured;
+      longint      span;
+      real         interval;
+
+      // firms with both copies on one bank, to one session or to two
+      for (int b = 0; b < 4; b++) begin
+        for (int k = 0; k < 2; k++) begin
+          int f = fresh_firm();
+          int s0 = bank_sessions[b][2 + 3 * k];
+          load_firm(f, make_subscription(1'b1, s0, 1'b1, k == 0 ? s0 : bank_sessions[b][3 + 3 * k]));
+        end
+      end
+      quiesce();
+      for (int f = 0; f < 256; f++) begin
+        logic [63:0] word = table_subscription[f];
+        if (!firm_loaded[f] || !word[15] || !word[31] || !session_enabled(word[9:0]) || !session_enabled(word[25:16])) continue;
+        if (word[1:0] == word[17:16]) shared_firms.push_back(f);
+        else split_firms.push_back(f);
+        all_firms.push_back(f);
+      end
+
+      previous[0] = pool_sessions[$urandom_range(pool_sessions.size() - 1)];
+      for (int i = 1; i < 6; i++) previous[i] = previous[0];
+      for (int i = 0; i < events; i++) begin
+        int  buy = previous[$urandom_range(5)];
+        int  buy_firm;
+        int  sell_firm;
+        int  counts [4];
+        bit  found = 1'b0;
+        int  bank;
+        for (int attempt = 0; attempt < 100 && !found; attempt++) begin
+          logic [63:0] words [2];
+          if ($urandom_range(1)) buy_firm = shared_firms[$urandom_range(shared_firms.size() - 1)];
+          else buy_firm = split_firms[$urandom_range(split_firms.size() - 1)];
+          sell_firm = all_firms[$urandom_range(all_firms.size() - 1)];
+          words[0] = table_subscription[buy_firm];
+          words[1] = table_subscription[sell_firm];
+          counts = '{0, 0, 0, 0};
+          counts[buy % 4]++;
+          for (int side = 0; side < 2; side++) begin
+            counts[words[side][1:0]]++;
+            counts[words[side][17:16]]++;
+          end
+          found = counts[0] <= 2 && counts[1] <= 2 && counts[2] <= 2 && counts[3] <= 2;
+        end
+        if (!found) begin
+          fail($sformatf("bench: no event without a bank conflict for buy session 0x%03h", buy));
+          return;
+        end
+        do bank = $urandom_range(3); while (counts[bank] >= 2);
+        previous[0] = buy;
+        previous[1] = pool_session_on(bank);
+        previous[2] = int'(table_subscription[buy_firm][9:0]);
+        previous[3] = int'(table_subscription[buy_firm][25:16]);
+        previous[4] = int'(table_subscription[sell_firm][9:0]);
+        previous[5] = int'(table_subscription[sell_firm][25:16]);
+        push_event(buy, buy_firm, previous[1], sell_firm, $urandom_range(7));
+        wait_cycles(5);
+        if (i >= warmup && in_queue.size() > backlog) backlog = in_queue.size();
+      end
+      drain();
+      if (next_event - first != events) fail($sformatf("bench: random chained stream took %0d of %0d events", next_event - first, events));
+      for (int i = 0; i < events; i++) begin
+        int r = ring(first + i);
+        if (event_sent[r] != 6 || !event_conflict_free[r]) shortfall++;
+      end
+      span = event_descriptor_cycle[ring(first + events - 1)] - event_descriptor_cycle[ring(first + warmup)];
+      interval = real'(span) / real'(events - 1 - warmup);
+      worst = latency_over(first + warmup, events - warmup, measured);
+      $display("workload: chained at random, %0d firms with shared and %0d with split copy banks: worst report latency %0d cycles over %0d events, one taken every %0.3f cycles, input backlog at most %0d beats",
+               shared_firms.size(), split_firms.size(), worst, measured, interval, backlog);
+
+      // how closely each report followed the previous first beat of its session
+      begin
+        int after [7] = '{default: 0};
+        for (int i = warmup; i < events; i++) begin
+          int edges = event_after_previous[ring(first + i)];
+          if (edges >= 0) after[edges < 6 ? edges : 6]++;
+        end
+        $display("workload: chained at random, reports shown 1 to 5 and 6 or more edges after their session's previous first beat left: %0d %0d %0d %0d %0d %0d",
+                 after[1], after[2], after[3], after[4], after[5], after[6]);
+        if (after[0] > 0) fail($sformatf("random chained stream: %0d reports shown on the edge at which their session's previous first beat left", after[0]));
+      end
+      if (shortfall > 0) fail($sformatf("bench: %0d random chained events lack full fan-out or meet a bank conflict", shortfall));
+      if (measured != events - warmup) fail($sformatf("bench: random chained latency measured on %0d of %0d events", measured, events - warmup));
+      if (worst > 11) fail($sformatf("report latency %0d cycles on the random chained stream at one full fan-out event every 5 cycles, limit 11", worst));
+      if (interval > 5.0 || backlog > 3) begin
+        fail($sformatf("random chained stream: full fan-out events offered every 5 cycles taken every %0.3f cycles with %0d beats waiting",
+                       interval, backlog));
+      end
+    endtask
+
     // one stream of the file: its firms' subscription words, then its events at its own spacing
     task replay_stream(int base, output int worst);
       logic [79:0] header = stream_words[base];
@@ -2207,6 +2422,11 @@ module erg_tb;
         replay_streams(stream_worst);
         if (stream_worst > worst) worst = stream_worst;
       end
+      begin
+        int random_worst;
+        chained_random_run(CHAINED_RANDOM_EVENTS, random_worst);
+        if (random_worst > worst) worst = random_worst;
+      end
       $display("FIGURE report_latency_chained_cycles %0d", worst);
       if (worst > 11) fail($sformatf("report latency %0d cycles on the chained-session streams at one full fan-out event every 5 cycles, limit 11", worst));
     endtask
@@ -2300,6 +2520,27 @@ module erg_tb;
       for (int i = 0; i < 12; i++) push_event(s[10], f_both, s[11], f_both, 3'(i));
       for (int i = 0; i < 8; i++) push_event(s[6], f_none, s[6], f_none, 3'(i));
       quiesce();
+
+      // Two messages of one session in each event, across the wrap and on two ports each time. First
+      // beats must follow the order in which the numbers were given, not their values.
+      begin
+        int          pair_session = fresh_session(2);
+        int          f_double = fresh_firm();
+        logic [31:0] numbers [$];
+        load_session(pair_session, 1'b1, 32'hffff_ffff);
+        load_firm(f_double, make_subscription(1'b1, pair_session, 1'b1, pair_session));
+        close_windows();
+        numbers.push_back(32'hffff_ffff);
+        for (int i = 1; i < 6; i++) numbers.push_back(following(numbers[i - 1]));
+        watch(pair_session);
+        push_event(pair_session, f_none, pair_session, f_none, 0);
+        push_event(s[0], f_double, s[1], f_none, 1);
+        push_event(pair_session, f_none, pair_session, f_none, 2);
+        quiesce();
+        check_starts("fanout: six messages across the wrap", numbers, 1'b1);
+        watch(-1);
+        table_check(TABLE_SEQUENCE, pair_session);
+      end
 
       // sequence wrap
       table_write(TABLE_SEQUENCE, wrap_session, {96'h0, 32'hffff_fffe});
@@ -2410,6 +2651,58 @@ module erg_tb;
         end
       join
       quiesce();
+      check_counters();
+
+      // Messages N, N+1 and N+2 of one session on three ports, with N's port held for 1,000 cycles
+      // while other traffic fills the block. Once it is ready the three first beats must leave on
+      // consecutive edges.
+      $display("backpressure: one session's first beats on three ports, the first port held");
+      begin
+        int          session = fresh_session(1);
+        int          quiet_firm = fresh_firm();
+        int          refused = 0;
+        logic [31:0] numbers [$];
+        load_session(session, 1'b1);
+        load_firm(quiet_firm, make_subscription(1'b0, 0, 1'b0, 0));
+        close_windows();
+        numbers.push_back(next_seq[session]);
+        for (int i = 1; i < 3; i++) numbers.push_back(following(numbers[i - 1]));
+        watch(session);
+        catch_first(session, 0);
+        push_event(session, quiet_firm, bank_sessions[0][0], quiet_firm, 0);
+        wait_caught("backpressure");
+        wait_cycles(20);
+        push_event(session, quiet_firm, bank_sessions[2][0], quiet_firm, 1);
+        wait_cycles(30);
+        push_event(session, quiet_firm, bank_sessions[3][0], quiet_firm, 2);
+        wait_cycles(30);
+        for (int i = 0; i < 40; i++) random_event();
+        for (int i = 0; i < 1000; i++) begin
+          @(posedge clk_core);
+          if (!in_ready) refused++;
+        end
+        $display("backpressure: in_ready low in %0d of the 1,000 cycles that port %0d was held, %0d ingress beats waiting",
+                 refused, catch_port, in_queue.size());
+        if (watch_starts.size() != 0) fail($sformatf("backpressure: session 0x%03h started a message while port %0d held its first", session, catch_port));
+        if (refused == 0) fail("bench: backpressure: the held port never filled the block");
+        catch_session = -1;
+        quiesce();
+        check_starts("backpressure: three first beats behind a held port", numbers);
+        if (watch_starts.size() == 3) begin
+          for (int i = 1; i < 3; i++) begin
+            if (watch_starts[i].transfer != watch_starts[0].transfer + i) begin
+              fail($sformatf("backpressure: first beat of MsgSeqNum %08h left %0d edges after the held one, expected %0d",
+                             watch_starts[i].seq, watch_starts[i].transfer - watch_starts[0].transfer, i));
+            end
+          end
+          if (watch_starts[0].port == watch_starts[1].port || watch_starts[0].port == watch_starts[2].port ||
+              watch_starts[1].port == watch_starts[2].port) begin
+            fail($sformatf("bench: backpressure: the three messages left on ports %0d, %0d and %0d", watch_starts[0].port,
+                           watch_starts[1].port, watch_starts[2].port));
+          end
+        end
+        watch(-1);
+      end
       check_counters();
     endtask
 
@@ -2632,6 +2925,30 @@ module erg_tb;
         quiesce();
         table_check(TABLE_SUBSCRIPTION, firm);
       end
+      // A sequence write of 5 while numbers 100 and 101 wait on held ports. The messages numbered
+      // 5 and 6 must start after 101, in the order the numbers were given.
+      begin
+        int          hot_session = fresh_session(3);
+        int          quiet_firm = fresh_firm();
+        logic [31:0] numbers [$] = '{32'd100, 32'd101, 32'd5, 32'd6};
+        load_session(hot_session, 1'b1, 32'd100);
+        load_firm(quiet_firm, make_subscription(1'b0, 0, 1'b0, 0));
+        close_windows();
+        watch(hot_session);
+        ready_low = 1'b1;
+        push_event(hot_session, quiet_firm, hot_session, quiet_firm, 0);
+        wait_cycles(60);
+        table_write(TABLE_SEQUENCE, hot_session, {96'h0, 32'd5});
+        push_event(hot_session, quiet_firm, hot_session, quiet_firm, 1);
+        wait_cycles(60);
+        if (watch_starts.size() != 0) fail("bench: tables: a message left while every port was held");
+        ready_low = 1'b0;
+        quiesce();
+        check_starts("tables: sequence write with two messages in flight", numbers, 1'b1);
+        watch(-1);
+        table_check(TABLE_SEQUENCE, hot_session);
+      end
+
       $display("tables: %0d messages met an open table write with the old entry and %0d with the new one", window_old, window_new);
       if (window_old == 0 || window_new == 0) fail("bench: table writes never met traffic in flight");
       check_counters();
@@ -2758,6 +3075,50 @@ module erg_tb;
       reg_expect(ADDR_STATUS, 32'h0, 32'h3);
       reg_expect(ADDR_LOST_COUNT, 32'h0);
       status_core_reset = 1'b0;
+
+      // A report dropped because its session's enable is cleared between two numbered messages takes
+      // no tracking entry, so the next message waits only for the one held on its port.
+      $display("core_reset: a report dropped between two numbered messages of its session");
+      begin
+        int           session = session_loaded['h011] ? fresh_session(1) : 'h011;
+        int           quiet_firm = fresh_firm();
+        logic [127:0] enabled_word;
+        logic [31:0]  numbers [$];
+        load_session(session, 1'b1);
+        load_firm(quiet_firm, make_subscription(1'b0, 0, 1'b0, 0));
+        close_windows();
+        enabled_word = table_template[session];
+        in_pause = 1'b1;
+        core_reset();
+        check_lost();
+        in_pause = 1'b0;
+        numbers = '{next_seq[session], following(next_seq[session])};
+        watch(session);
+        catch_first(session, 0);
+        push_event(session, quiet_firm, pool_sessions[0], quiet_firm, 1);
+        wait_caught("core_reset");
+        wait_cycles(20);
+        in_flight_numbered = 1'b1;
+        table_write(TABLE_TEMPLATE, session, enabled_word & ~(128'h1 << 112));
+        push_event(session, quiet_firm, pool_sessions[1], quiet_firm, 2);
+        wait_cycles(60);
+        table_write(TABLE_TEMPLATE, session, enabled_word);
+        in_flight_numbered = 1'b0;
+        push_event(session, quiet_firm, pool_sessions[2], quiet_firm, 3);
+        wait_cycles(60);
+        if (watch_starts.size() != 0) fail($sformatf("core_reset: session 0x%03h started a message while port %0d held its first", session, catch_port));
+        catch_session = -1;
+        quiesce();
+        check_starts("core_reset: report dropped between two numbered messages", numbers);
+        watch(-1);
+        reg_expect(ADDR_DROP_COUNT, 32'd1);
+        check_counters();
+        in_pause = 1'b1;
+        core_reset();
+        reg_expect(ADDR_LOST_COUNT, 32'h0);
+        check_lost();
+        in_pause = 1'b0;
+      end
 
       // a core reset between staging and commit
       $display("core_reset: a reset between staging and commit");
@@ -3195,6 +3556,122 @@ module erg_tb;
       held[session].delete();
     endfunction
 
+    // Session 0x011 is the buy session of one event and the sell session of the next. The next
+    // descriptor follows 3 to 8 cycles later and the first report's port is held for 0 to 6 edges,
+    // so the second report is numbered before, at and after the edge that counts the first one's
+    // start, and with the longer holds it also waits on its port. It must be shown by the edge after
+    // the first one's first beat leaves, or as soon as it is shown on an idle block if that is later.
+    task start_after_report(int quiet);
+      int          session = 'h011;
+      int          first_sell = 'h022;
+      int          second_buy = 'h033;
+      int          alone;
+      logic [31:0] numbers [$];
+      $display("protocol: one session's reports in two events, the first held 0 to 6 edges");
+      if (!session_loaded[session]) load_session(session, 1'b1);
+      if (!session_loaded[first_sell]) load_session(first_sell, 1'b1);
+      if (!session_loaded[second_buy]) load_session(second_buy, 1'b1);
+      close_windows();
+
+      // the second report alone
+      watch(session);
+      push_event(second_buy, quiet, session, quiet, 0);
+      quiesce();
+      if (watch_starts.size() != 1) begin
+        fail("bench: protocol: the second report alone was not seen");
+        return;
+      end
+      alone = int'(watch_starts[0].shown - event_descriptor_cycle[ring(next_event - 1)]);
+
+      for (int gap = 3; gap <= 8; gap++) begin
+        for (int hold = 0; hold <= 6; hold++) begin
+          int unsigned first;
+          longint      descriptor [2];
+          longint      limit;
+          numbers = '{next_seq[session], following(next_seq[session])};
+          watch(session);
+          if (hold > 0) catch_first(session, hold);
+          first = next_event;
+          push_event(session, quiet, first_sell, quiet, gap % 8);
+          wait_cycles(gap);
+          push_event(second_buy, quiet, session, quiet, hold);
+          quiesce();
+          catch_session = -1;
+          check_starts($sformatf("protocol: reports %0d cycles apart, first held %0d", gap, hold), numbers);
+          if (watch_starts.size() != 2) continue;
+          descriptor[0] = event_descriptor_cycle[ring(first)];
+          descriptor[1] = event_descriptor_cycle[ring(first + 1)];
+          if (descriptor[1] - descriptor[0] != gap) fail($sformatf("bench: protocol: descriptors %0d cycles apart, not %0d", descriptor[1] - descriptor[0], gap));
+          if (watch_starts[0].transfer - watch_starts[0].shown != hold) begin
+            fail($sformatf("bench: protocol: first report held %0d edges, not %0d", watch_starts[0].transfer - watch_starts[0].shown, hold));
+          end
+
+          // with five lanes, port 0 takes a first beat only after its previous one has left
+          limit = watch_starts[0].transfer + ((lanes == 5 && watch_starts[1].port == 0) ? 2 : 1);
+          if (descriptor[1] + alone > limit) limit = descriptor[1] + alone;
+          $display("protocol: gap %0d, hold %0d: first report left %0d cycles after its descriptor, second shown %0d after its descriptor on port %0d, %0d after the first left",
+                   gap, hold, watch_starts[0].transfer - descriptor[0], watch_starts[1].shown - descriptor[1], watch_starts[1].port,
+                   watch_starts[1].shown - watch_starts[0].transfer);
+          if (watch_starts[1].shown > limit) begin
+            fail($sformatf("protocol: second report of session 0x%03h shown %0d cycles after its descriptor and %0d after the first one's first beat left, limit %0d",
+                           session, watch_starts[1].shown - descriptor[1], watch_starts[1].shown - watch_starts[0].transfer,
+                           limit - watch_starts[0].transfer));
+          end
+        end
+      end
+      watch(-1);
+    endtask
+
+    // Five lanes share port 0, lanes 0 and 4. Two events put one message into each of lanes 0 to 3
+    // behind held ports, so that lane 4 and then lane 0 rank lowest. A report to a disabled session
+    // ahead of messages N and N+1 of session 0x011 leaves one of lanes 0 and 4 out of the next push
+    // without filling it, so N and N+1 land in different lanes of port 0. Port 0 has served the
+    // other lane last, so its turn falls on the lane whose first beat waits for N.
+    task shared_port_zero(int quiet, int dead);
+      int session = 'h011;
+      int last_served = 'h045;
+      int copy_firm = fresh_firm();
+      int filler [$];
+      foreach (pool_sessions[i]) begin
+        if (pool_sessions[i] != session && pool_sessions[i] != last_served) filler.push_back(pool_sessions[i]);
+      end
+      load_firm(copy_firm, make_subscription(1'b1, session, 1'b0, 0));
+      close_windows();
+      for (int turn = 0; turn < 2; turn++) begin
+        logic [31:0] numbers [$] = '{next_seq[session], following(next_seq[session])};
+        $display("protocol: port 0 serves lane %0d last, then meets messages N and N+1 of session 0x%03h", turn == 0 ? 4 : 0, session);
+        watch(session);
+        ready_low = 1'b1;
+        push_event(filler[0], quiet, filler[1], quiet, 0);
+        wait_cycles(30);
+        push_event(filler[2], quiet, filler[3], quiet, 1);
+        wait_cycles(30);
+
+        // lane 4 takes the next message, and port 0 passes its first beat after lane 0's message
+        if (turn == 0) begin
+          push_event(last_served, quiet, dead, quiet, 2);
+          wait_cycles(30);
+          release_beats(0, 4);
+        end
+        push_event(dead, copy_firm, session, quiet, 3);
+        wait_cycles(40);
+        if (watch_starts.size() != 0) fail("bench: protocol: a message of session 0x011 left while every port was held");
+        ready_low = 1'b0;
+        drain();
+        check_starts("protocol: N and N+1 in the two lanes of port 0", numbers);
+        if (watch_starts.size() == 2) begin
+          $display("protocol: N left on port %0d and N+1 on port %0d, %0d edges later", watch_starts[0].port, watch_starts[1].port,
+                   watch_starts[1].transfer - watch_starts[0].transfer);
+          if (lanes == 5 && (watch_starts[0].port != 0 || watch_starts[1].port != 0)) begin
+            fail($sformatf("bench: protocol: with five lanes N and N+1 left on ports %0d and %0d, not both on port 0",
+                           watch_starts[0].port, watch_starts[1].port));
+          end
+        end
+        quiesce();
+      end
+      watch(-1);
+    endtask
+
     task test_protocol();
       int bank0 [12] = '{'h000, 'h004, 'h008, 'h00c, 'h010, 'h014, 'h018, 'h01c, 'h020, 'h024, 'h028, 'h02c};
       int hot = 'h044;
@@ -3404,6 +3881,10 @@ module erg_tb;
       end
       table_check(TABLE_SEQUENCE, hot);
       check_counters();
+
+      start_after_report(quiet);
+      shared_port_zero(quiet, dead);
+      check_counters();
     endtask
   endclass
 
@@ -3413,6 +3894,7 @@ module erg_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lanes=%d", lanes));
     void'($urandom(seed));
     $display("test %s seed %0d clk_core %0.3f ns", test, seed, period_ns);
     run.power_up();
