@@ -2,7 +2,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
 
 --- a/tb/erg_tb.sv
 +++ b/tb/erg_tb.sv
-@@ -206,7 +206,7 @@
+@@ -208,7 +208,7 @@
    endfunction
  
    function automatic logic [31:0] following(logic [31:0] seq);
@@ -11,7 +11,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
    endfunction
  
    // message format
-@@ -309,6 +309,8 @@
+@@ -312,6 +312,8 @@
    bit          status_framing = 1'b0;
    bit          status_core_reset = 1'b0;
    bit          status_core_reset_known = 1'b0;
@@ -20,7 +20,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
    bit          lost_record_clear = 1'b0;
    int          lost_reported = 0;
    int          lost_cut = 0;
-@@ -388,6 +390,8 @@
+@@ -396,6 +398,8 @@
      end
      if (!session_enabled(session)) begin
        if (need == 0) count_drops++;
@@ -29,7 +29,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
        return;
      end
      message.event_id = event_id;
-@@ -1067,6 +1071,8 @@
+@@ -1122,6 +1126,8 @@
      core_resets++;
      status_core_reset = 1'b1;
      status_framing = 1'b0;
@@ -38,7 +38,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
      count_events = 0;
      count_messages = 0;
      count_drops = 0;
-@@ -1128,6 +1134,7 @@
+@@ -1183,6 +1189,7 @@
    logic [151:0] model_tables [0:4096];
    logic [767:0] model_events [0:4096];
    logic [783:0] model_messages [0:24576];
@@ -46,7 +46,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
  
    // the tasks sit in a class because Verilator would otherwise inline every call and the build would take many minutes
    class procedures;
-@@ -1444,7 +1451,18 @@
+@@ -1552,7 +1559,18 @@
        reg_expect(ADDR_FRAMING_COUNT, count_framing);
        reg_read32(ADDR_STATUS, status);
        if (status[31:4] != 0) fail($sformatf("STATUS reads %08h, reserved bits set", status));
@@ -66,7 +66,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
        if (status[2] != status_framing) fail($sformatf("STATUS.FRAMING is %b, expected %b", status[2], status_framing));
        if (status_core_reset_known && status[0] != status_core_reset) begin
          fail($sformatf("STATUS.CORE_RESET is %b, expected %b", status[0], status_core_reset));
-@@ -2305,10 +2323,66 @@
+@@ -2546,10 +2564,66 @@
        table_write(TABLE_SEQUENCE, wrap_session, {96'h0, 32'hffff_fffe});
        for (int i = 0; i < 3; i++) push_event(wrap_session, f_none, s[6], f_entry0, 3'(i));
        quiesce();
@@ -134,7 +134,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
        // mixed stream
        for (int i = 0; i < 600; i++) begin
          random_event(15, 15, 8);
-@@ -2600,6 +2674,36 @@
+@@ -2893,6 +2967,36 @@
          end
        end
  
@@ -171,7 +171,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
        // a subscription entry moving between two sessions while its firm trades
        begin
          int firm = pool_firms[0];
-@@ -2657,6 +2761,62 @@
+@@ -2974,6 +3078,62 @@
        check_counters();
      endtask
  
@@ -234,7 +234,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
      task test_core_reset();
        logic [127:0] template_word;
        int           staged_session;
-@@ -2776,6 +2936,22 @@
+@@ -3137,6 +3297,22 @@
        push_event(10'(staged_session), pool_firms[0], 10'(0), pool_firms[1], 2);
        quiesce();
  
@@ -257,7 +257,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
        // clearing the record while it is clear changes nothing
        reg_write32(ADDR_COMMAND, 32'h1);
        reg_expect(ADDR_LOST_COUNT, 32'h0);
-@@ -3084,39 +3260,26 @@
+@@ -3445,39 +3621,26 @@
      endtask
  
      task test_model();
@@ -310,7 +310,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
        for (int i = 1; i <= message_count; i++) begin
          model_pend[model_messages[i][777:768]].push_back(model_messages[i][767:0]);
          model_pend_total++;
-@@ -3124,11 +3287,50 @@
+@@ -3485,11 +3648,50 @@
        model_compare = 1'b1;
        ready_percent = 80;
        gap_percent = 10;
