@@ -140,7 +140,7 @@ The RTL changes that followed the first sign-off run (a two-entry egress port bu
 Review of the start rule in release 1.1
 ---------------------------------------
 
-Release 1.1 replaces the start permission with wait flags in the port buffers. This review had no part in the change and worked from the requirements, the specification (Pipeline, Sequence banks, Lanes, Egress, Reset behaviour) and the interface document (Egress, Throughput and latency) alone. No RTL, bench run, model or trace was read, so every edge below is derived from the Pipeline table and the rules of those sections, and none is measured. Edges count from the transfer of the first event's descriptor, every port is ready unless stated, and session 0x011 lies on bank 1. Where dispatch matters, a lane's count is taken at the edge before the push and the lanes pushed in the previous cycle are left out, which is one reading of Dispatch.
+Release 1.1 replaces the start permission with wait flags in the port buffers. The review had no part in the change and worked from the requirements, the specification (Pipeline, Sequence banks, Lanes, Egress, Reset behaviour) and the interface document (Egress, Throughput and latency) alone. No RTL, bench run, model or trace was read, so every edge below is derived from the Pipeline table and the rules of those sections, and none is measured. Edges count from the transfer of the first event's descriptor, every port is ready unless stated, and session 0x011 lies on bank 1. Where dispatch matters, a lane's count is taken at the edge before the push and the lanes pushed in the previous cycle are left out, which is one reading of Dispatch.
 
 .. list-table::
    :header-rows: 1
@@ -153,39 +153,39 @@ Release 1.1 replaces the start permission with wait flags in the port buffers. T
    * - Session 0x011 is the buy session of an event at edge 0 and the sell session of the next event at edge 5, with no drop copies and nothing else in flight. The buy report's first beat is transferred at edge 11 and reported in the cycle before edge 12, and the sell report takes its tracking entry at edge 12. The documents say neither when the started bit is set nor whether a take sees the report of its own cycle. If the wait bit is formed from the started bit alone, it is set at edge 12 after the report that clears it has passed, the sell report enters its port at 16 with a flag on the buy report's tag, and on the idle block it is never shown. Under traffic it leaves only when another message reuses that tag.
      - moderate
      - Tracking and order gives the edges. A first beat transferred at edge T is reported in the cycle before T+1, the started bit is set and the wait bits naming it are cleared at T+1, and a take at T+1 counts that report as a transfer. The same holds for the wait bit that forms port 0's lane ready with five lanes.
-     - A directed test of two events with one session as buy session and then sell session, the second descriptor 3 to 8 cycles after the first and the first report's port held not ready for 0 to 3 cycles, so that the take falls before, on and after the report, at four and five lanes. A bench assertion in every run checks that a first beat written into a port buffer at edge E is shown from edge E, or from the edge at which its session's previous first beat leaves if that is later.
+     - ``test=protocol`` (one session's reports in two events 3 to 8 cycles apart, the first held 0 to 6 edges, checking the start order and that the second is shown by the edge after the first leaves), also with five lanes in ``make tb-lanes5``. The ports do not show the edge at which a beat enters its buffer, so the every-run assertion was not written.
    * - With five lanes port 0 takes whole messages from lanes 0 and 4 in turn. Lane 4 has just delivered a message to session 0x022, so the turn is lane 0, whose head is message N+1 of session 0x011, while N is next in lane 4. N+1's wait bit is set, so port 0 refuses its first beat. If the turn strictly alternates, lane 4 is never granted and lanes 0 and 4 stop for good, followed by the rest of the block once the lanes and tracking entries fill. The documents do not say whether the arbiter passes over a lane whose first beat is held.
      - moderate
      - The specification states that port 0 grants the next message to a lane whose first beat has its wait bit clear, alternating only between lanes that can go. The dispatch-order argument of Tracking and order then holds at port 0.
-     - A five-lane build with a directed case that puts 0x011's N behind another message in lane 4 and N+1 at the head of lane 0, swept over which lane port 0 served last, checking that N leaves before N+1 and that traffic continues, and the first-beat assertion of the first row in every five-lane run.
+     - ``make tb-lanes5`` (``test=protocol,lanes=5``: N and N+1 of one session steered into lanes 4 and 0 and into lanes 0 and 4, with port 0 having served the other lane last, checking the order and that traffic drains). The lane placement follows from the dispatch rules and is not observed at the ports.
    * - At one full fan-out event every 5 cycles, session 0x011 takes copies 5 and 6 of an event and the buy report of the next. The later copy is numbered at edge 9, pushed at 10 into a lane that was pushed at 8, and its first beat is transferred at 15, the edge at which the report enters its port. The latency of 10 therefore has no spare edge and the limit of 11 has one. The documents give no bound on how late that copy can be, the interface claims the limit only for the testbench's named streams, and the requirement asks for it on every stream without bank conflicts. A flag also costs its port a cycle for every cycle of wait, and the rate has no bound on waits either.
      - moderate
      - The specification derives the latest edge at which an event's last message can leave its lane at the rated load, and from it the longest wait of a chained report, or lists the streams for which the limit is not shown as an open item. The interface states the limit under the requirement's condition.
-     - The workload run reports, for every report whose session has an earlier message in flight, the edges between its port entry and that message's first-beat transfer. A random stream without bank conflicts, in which each event's buy session is drawn from the previous event's six destinations with the copy positions and the bank sharing of the buy firm's copies drawn at random, fails on any report above 11 cycles or an event interval above 5 cycles over 10,000 events.
+     - ``test=workload``: a random stream of 20,000 full fan-out events without bank conflicts, each buy session drawn from the previous event's six destinations and the buy firm's copies on one bank half the time, counted into ``FIGURE report_latency_chained_cycles`` and failing above 11 cycles or 5 cycles an event. The run prints the edges from each report's session's previous start to the report (1 to 5 edges over 19,990 reports). The reference model's search (run 028) covers further families. No bound is derived.
    * - Session 0x011's message N is numbered and held in port 2, which is not ready. A template write clears 0x011's enable, the next report to 0x011 is dropped, and a second template write sets the enable before the following report, which is numbered N+1. The documents say that a message takes its tracking entry in the loop stage and that a dropped message takes no number, but not whether the dropped message takes an entry or the newest bit. If it does, N+1 waits on a first beat that never comes and the entry is never freed.
      - minor
      - Tracking and order states that a dropped message takes no tracking entry and leaves its session's newest bit where it was.
-     - A directed test of that sequence with port 2 released after the second template write, checking that N+1 leaves after N, that ``DROP_COUNT`` reads 1, and that a core reset after the traffic has drained leaves ``LOST_COUNT`` at 0.
+     - ``test=core_reset`` (a report dropped between two numbered messages of its session, the first held on its port, checking the order, ``DROP_COUNT`` and ``LOST_COUNT`` at 0 after a later core reset)
    * - In A0, session 0x011 with its sequence word at 2^32-1 takes copies 5 and 6 of one event, numbered 2^32-1 and 0, and their first beats leave in that order (in B0 the second is 1). After a sequence write of 5 while numbers 100 and 101 are in flight, the message numbered 5 starts after 101. The interface says that first beats are transferred in MsgSeqNum order, so a bench that checks the numeric order fails on correct behaviour.
      - minor
      - The interface gives the order as the order in which the block gave the numbers, which is MsgSeqNum order except across a wrap or a sequence write, and says the same for the transmit engines.
-     - A wrap test in A0 and B0 with two messages of one session per event on different ports, and a sequence write during traffic with messages in flight, both checked against issue order.
+     - ``test=fanout`` (six messages across the wrap, two an event on two ports, in A0 and on the B bench) and ``test=tables`` (a sequence write of 5 while numbers 100 and 101 are held on the ports, which leave as 100, 101, 5, 6). Every run compares first beats with the order of issue.
    * - The Pipeline section says that a waiting report is shown at the earliest one edge after the session's previous first beat has left its port, while Tracking and order clears the flag at the edge of that transfer. With the previous first beat transferred at edge 16, the first reading shows the report from 17 (12 cycles) and the second from 16 (11 cycles).
      - minor
      - The Pipeline section says that the report is shown from the edge at which the previous first beat is transferred, and can leave on the next edge.
-     - The first-beat assertion of the first row, which checks the edge at which ``eg{p}_valid`` rises.
+     - ``test=protocol`` (the second report is shown by the edge after the first leaves), and the model and RTL traces of run 028, equal in every column
    * - The port buffer table lists an entry pulse and an entry tag, registered from a first beat taken into the buffer and not reset, but no section says what they drive. The documents also do not say how egress reads a lane beat's wait bit and previous tag, nor give the tracking entry's fields and reset, nor say whether lanes still hand beats to egress between the reset acting at edge R and the clear at R+8. Lane ready comes from the full flag, which the reset clears, so a first beat taken at R may raise the entry pulse in the cycle of the lost-record copy at R+1, with an effect that cannot be checked.
      - minor
      - The specification says what the entry pulse and tag update, gives a register table for the tracking entry (session, number, started, newest, previous index, wait, and their reset), and says whether lane ready is held low during a core reset.
-     - A core reset acting in each cycle from 2 before to 10 after a first beat leaves its lane, with first beats waiting in port entries, checking the lost record against the bench's own list of numbered messages whose last beat was not transferred.
+     - ``test=core_reset`` and ``test=resets,seed=3`` (core resets under traffic, the lost record checked against the bench's list of numbered messages whose last beat was not transferred). The entry pulse and tag came from a first version of the change and are gone.
    * - ``eg2_ready`` is held low for 1,000 cycles while session 0x011's message N sits in port 2. N+1 enters port 1 with a flag, so ``eg1_valid`` stays low for the 1,000 cycles with ``eg1_ready`` high, and messages to sessions 0x022 and 0x033 queued behind it in lane 1 wait as well. Once N+2 reaches port 3 the same happens there. The interface mentions only the waiting beat, and does not say that no ``eg{p}_valid`` depends combinationally on another port's ready.
      - minor
      - The Egress section of the interface states that a port held not ready can hold the later messages of every session on the other ports for as long, and that every ``eg{p}_valid`` is driven from flops.
-     - A back-pressure test of that case, checking that nothing is lost, that after ``eg2_ready`` rises the first beats of N, N+1 and N+2 leave on three consecutive edges, and that ``eg1_valid`` never changes between clock edges when ``eg2_ready`` toggles in mid-cycle.
+     - ``test=backpressure`` (N held 1,000 cycles with N+1 and N+2 waiting on two other ports, nothing lost, the three first beats on three consecutive edges). The mid-cycle toggle of ``eg2_ready`` is not tested.
    * - The review after the first full pass kept the two-edge rule because a one-edge spacing would need ``eg*_ready`` ahead of the transfer. Release 1.1 gets it by letting each ``eg{q}_ready``, in the transfer cycle, clear the wait flags of all eight port entries and decide the flag of a first beat written on another port. That path runs from one port's pin across the four port buffers (egress pins span 103.7 um), and the specification neither budgets nor constrains it.
      - minor
      - The specification gives the input delay of ``eg*_ready`` and budgets the path to the wait flags at SS, with the tag compares formed from flops so that the ready is the last input of the set and clear gates.
-     - Sign-off setup at SS on every path from ``eg*_ready`` to a wait flag, recorded in the run record of the first full pass with the new rule.
+     - the clock tree stage of run 028 (-0.6 ps before the ECO), and sign-off setup at SS in the release run
 
 The cases below were worked through the documents and hold, given the edges proposed in the first row.
 
