@@ -2,13 +2,15 @@
 
 Urial-ERG is the execution-report and drop-copy fan-out generator of an exchange gateway. It takes match events from the matching engine on a 256-bit ingress port, looks up both counterparties' session context, subscriptions and fee codes in ten SRAM macros, and builds FIX-style execution reports and drop copies that leave whole on four 256-bit egress ports to the TCP transmit engines. A register port on its own clock loads the tables, and the market-data feed bus passes through in two register stages. The block is one flat partition in ASAP7 at a 1.125 GHz core clock, delivered in two revisions: A0, and B0, a metal-only respin built from A0's routed database that wraps sequence numbers to 1 and adds a dead-subscription status flag.
 
-![Final layout of A0 in run 027: signal and clock wires over the macros, template banks in the south strip, sequence banks and tables in the north strip, the feed bus running north to south between the pairs](runs/img/025_final.png)
+![Placement of A0's final database in run 027, each unit in its own colour: sequence banks and tables in the north strip, template banks in the south strip, the feed stages in the channel between the pairs, ingress at the west edge, the lanes in the middle and egress at the east edge](runs/img/027_placement.png)
 
-The picture shows the signal and clock wires of A0's final database in run 027, which is run 025's final database to the byte (the picture was drawn in run 025).
+The picture shows the placed cells of release 1.0's final A0 database (run 027) by unit, drawn by ``make placement-picture``. The pictures of the routed wires are in the run records.
 
 The ports, registers and message format are given in the Interface document, the structure, pipeline, clocking, floorplan and power grid in the Urial-ERG specification, the review findings with their tests in the Design review record, and what chip integration receives, for both revisions, in the Integration notes, all in `doc/`.
 
 ## Status
+
+Release 1.1 is in progress and not yet built or signed off. Its RTL changes the start rule (commit `63be1ae`, `runs/028_start_rule.rst`): a session's first beat now enters its port buffer at once and waits there, with `eg{p}_valid` low, until the session's previous first beat has left another port. The testbench's new chained-session streams and the reference model's worst streams, which took release 1.0's RTL to 30 cycles, now give 10 cycles, and the goal `bench_report_latency_chained_cycles` of the locked limits is met in the bench on the A0 and B RTL. The clock tree stage now moves register leaves onto the gate tree, stitches the scan chains again along the built tree and lets hold repair use the kit's delay cells (commit `42e58d8`), which at the tree stage of release 1.0's placement cut the hold buffers from 4,676 to 823 and the utilization from 52.8% to 52.0%. Neither change has yet been through detailed routing, the ECO or the sign-off command. Release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029), so the route repeats at a fixed thread count on one machine but not across machines.
 
 Release 1.0 is commit `c356054`. Run 027 (`runs/027_release.rst`) is one `make signoff THREADS=10 SIGNOFF_RECORD=--record` on a clean checkout of that commit with an empty `build/` and an empty `HOME`, not stopped or resumed, followed by `signoff run --release` on the same build for each revision. It ended:
 
