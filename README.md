@@ -19,7 +19,7 @@ Release 1.0 is commit `c356054`. Run 027 (`runs/027_release.rst`) is one `make s
     SIGNOFF PASS erg_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS erg_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults              (--release)
 
-`make signoff` passed every own script on A0 and B0 and the layout XOR of A0 and B0 (`XOR PASS: every front-end and in-cell layer is identical`). Both revisions pass the sign-off command (SIGNOFF PASS). Two targets of the requirements are missed and stand in `signoff/pending` with their best figures and causes, and the design is not signed off against them: the report latency of a chained-session stream (13 to 17 cycles against 11) and the placed-cell count (81,785 against the size estimate of about 50,000). The sign-off command judges neither as the requirements state it: its latency goals take the idle and the rated stream, and it bounds the cell count only by the level's size class of 100,000.
+`make signoff` passed every own script on A0 and B0 and the layout XOR of A0 and B0 (`XOR PASS: every front-end and in-cell layer is identical`). Both revisions pass the sign-off command (SIGNOFF PASS). Release 1.0 misses two targets of the requirements and is not signed off against them: the report latency of a chained-session stream, which release 1.1's RTL meets in the bench (run 028), and the placed-cell count (81,785 against the size estimate of about 50,000), which stands in `signoff/pending`. The sign-off command of release 1.0 judged neither as the requirements state it: its latency goals took the idle and the rated stream, and it bounds the cell count only by the level's size class of 100,000.
 
 Each figure below is run 027's unless the cell names another run. Run 027 rebuilt run 025's A0 to the byte and run 026's B0 to the byte.
 
@@ -29,7 +29,7 @@ Each figure below is run 027's unless the cell names another run. Run 027 rebuil
 | setup at TT and FF, shift mode | slack at least 0 | +109.9 ps at TT, +164.4 ps at FF; shift +5.51 ns at SS | +112.2 ps at TT, +164.1 ps at FF; shift +5.51 ns at SS | `slack` |
 | hold at SS, TT and FF, func and shift, 8 ps uncertainty | slack at least 0 | +10.5 ps at SS, +12.4 ps at TT, +5.0 ps at FF | +14.2 ps at SS, +10.1 ps at TT, +5.3 ps at FF | `slack` |
 | full fan-out rate, four lanes | at most 5 cycles per event | 4.535 random mix, 4.641 shared drop-copy session, 4.533 self-match | the same on the B bench | `bench`, `test=workload` |
-| report latency, idle and at one event every 5 cycles | at most 11 cycles | 10 idle, 11 over 1,000 rated events; a chained-session stream reaches 13 to 17 (open) | the same | `bench`, goals |
+| report latency, idle and at one event every 5 cycles | at most 11 cycles | 10 idle, 11 over 1,000 rated events; 30 on the chained-session streams of release 1.1's bench (run 028), against 10 with release 1.1's RTL | the same | `bench`, goals |
 | die area | at most 44,000 um2 | 43,958 um2 (165.456 x 265.68 um) | the same | goals |
 | utilization, final routed database | 52% | 53.0% (within one point) | 53.0% | `make own-checks` |
 | placed cells | about 50,000 | 81,785 (open, see `runs/020_lane_count.rst`) | 81,785 | `placement`, own checks |
@@ -53,7 +53,7 @@ Closed in this pass: release 1.0, with both revisions signed off and released fr
 
 Open, each with its cause in `runs/` or `signoff/pending`:
 
-- the report latency on a stream that sends each report to a session holding two drop copies of the previous event (13 to 17 cycles in a scratch testbench, against 11);
+- in release 1.0, the report latency on a stream that sends each report to a session holding two drop copies of the previous event (30 cycles on release 1.1's bench, against 11), which release 1.1's RTL brings to 10;
 - the placed-cell count against the size estimate of about 50,000;
 - A0's routes: runs 022, 025 and 027 routed alike, and run 023, from the same thread count, did not; the cause was not found;
 - one mutant in `erg_expand.sv` that no start state used by the sign-off command can show (`runs/rtl_freeze.rst`);
