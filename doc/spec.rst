@@ -1,7 +1,7 @@
 Urial-ERG specification
 =======================
 
-Urial-ERG is the execution-report and drop-copy fan-out generator of the exchange gateway. It takes match events from the matching engine, looks up the session context, subscriptions and fee codes of both counterparties, and builds the execution reports and drop copies that leave on four egress ports to the TCP transmit engines. The gateway carries two instances, one for each matching-engine partition. The block is one flat partition, level ``erg`` with top module ``erg``, in ASAP7 at a 1.125 GHz core clock, with ten SRAM macros and about 50,000 placed cells. What is seen at the ports and registers is given in the Urial-ERG interface document. This document gives the structure, the pipeline, the clocking, the floorplan and the budgets behind them.
+Urial-ERG is the execution-report and drop-copy fan-out generator of the exchange gateway. It takes match events from the matching engine, looks up the session context, subscriptions and fee codes of both counterparties, and builds the execution reports and drop copies that leave on four egress ports to the TCP transmit engines. The gateway carries two instances, one for each matching-engine partition. The block is one flat partition, level ``erg`` with top module ``erg``, in ASAP7 at a 1.125 GHz core clock, with ten SRAM macros and 81,785 placed cells in release 1.0 (see Size). What is seen at the ports and registers is given in the Urial-ERG interface document. This document gives the structure, the pipeline, the clocking, the floorplan and the budgets behind them.
 
 Units
 -----
@@ -343,6 +343,81 @@ The tree builder gives the clock gates and the ungated registers trees of their 
 Scan is full scan with 16 chains, each within one clock domain, stitched by placement after scan flops replace plain flops. A scan link between registers that share few clock buffers needs hold delay for the derates of the rest of both branches, and in run 027 the chains took 2,398 hold buffers on their scan inputs. The clock tree stage therefore stitches the chains again before timing repair. Each chain takes whole clock nets from a vertical stripe of the core, climbs the west half of its stripe and comes back down the east half, so both ends stay near the scan pins. Within each half the flops follow the tree, subtrees taken by the mean height of their flops, so that consecutive flops share all but the last few clock buffers. The nets under one gate net are taken earliest first, which puts the later register at the launch end of each link between subtrees. The kit's ``SDFHx1`` has only QN, so the chains invert.
 
 Every input from outside needs 35 to 50 ps of hold delay at FF, because its minimum input delay of 0 counts from the mean clock arrival, with the derates on the whole clock path, and no clock placement within the 44.4 ps port skew limit removes that. The hold repair builds all its delay from one cell, the one with the most delay for its area, so the clock tree stage allows the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the flow otherwise bars together with the other weak cells. One ``HB4xp67`` gives about 36 ps at FF for 1.4 times the area of a ``BUFx2``, which gives about 15 ps.
+
+Size
+----
+
+The requirements estimate about 50,000 placed cells, 24,000 of them in the builder lanes and 26,000 in the rest of the block. Release 1.0 places 81,785 cells without taps (run 027). Their 13,671 um2, with 219 um2 of taps and the 8,427 um2 of macros, fill 53.0% of the 42,115 um2 core. The units' own logic takes 63,444 cells, 27% above the estimate. The other 18,341 are the clock tree, the hold and repair buffers, the port buffers and the spares, which the flow adds and the estimate left out. The lanes hold 26,882 cells, 6,505 to 6,932 a lane against the 6,000 estimated, and egress and the session context are the largest parts of the rest. The units hold 18,455 registers and 7,347 inverters, 5,891 of them driven straight from a register, because the kit's ``SDFHx1`` has only QN.
+
+.. list-table:: Placed cells of release 1.0 (run 027)
+   :header-rows: 1
+
+   * - part
+     - cells
+     - area (um2)
+     - content
+   * - builder lanes, four
+     - 26,882
+     - 4,744
+     - each lane 1,459 registers (two 256-bit output entries, two descriptors and the registered select copies) and about 4,900 gates of the window, shift and header selects
+   * - egress, four ports
+     - 9,653
+     - 1,393
+     - each port 565 registers (two 271-bit entries with their tags and framing), an inverter behind most of them
+   * - dispatch
+     - 266
+     - 46
+     - the registered bank and lane selects; the descriptor selects feed the lane queues and are counted with the lanes
+   * - session context
+     - 17,996
+     - 3,376
+     - banks 6,487 (request, write-back and result queues and arbiters), tracking 4,141, loops 1,774, lost-message record and table access 5,594
+   * - ingress
+     - 5,041
+     - 1,290
+     - four event slots of 64 bytes (2,048 registers), the port register and skid buffer (512), the body byte sums
+   * - destination expansion
+     - 892
+     - 136
+     - request formation; the subscription and fee tables are macros
+   * - control and register port
+     - 1,562
+     - 273
+     - counters, staging registers, status, the ``clk_reg`` side of the handshake and the synchronizers
+   * - feed stages
+     - 1,152
+     - 239
+     - 576 registers, each with an inverter behind it
+   * - clock tree
+     - 2,191
+     - 624
+     - 1,376 clock-gate clones, 636 buffers, 169 tree loads, 10 SRAM clock buffers
+   * - hold buffers of the clock tree stage
+     - 4,676
+     - 341
+     - 2,398 on scan inputs, 1,580 on logic, 696 on register data inputs, 2 on SRAM inputs
+   * - ECO
+     - 764
+     - 68
+     - 590 hold buffers, 125 clock-gate skew buffers, 37 far-load buffers, 12 design-rule buffers
+   * - timing repair
+     - 6,480
+     - 668
+     - 5,706 buffers from timing-driven global placement, 663 for slew, capacitance and fanout, 111 for setup
+   * - port buffers
+     - 1,792
+     - 131
+     - 1,776 input and output buffers and one at each of the 16 scan outputs
+   * - spares
+     - 2,438
+     - 343
+     - 46 clusters with their tie cells, 2.5% of the cell area
+   * - total
+     - 81,785
+     - 13,671
+     -
+
+``make size-breakdown`` gives these figures from the final database (``scripts/size_breakdown.py``). Registers, clock gates and macros are assigned by their hierarchical names. A cell without a unit in its name takes the unit that most of its loads have, nearest first, or the unit of its drivers where no load has one, so logic between two units is counted with the unit whose registers it feeds. Hold buffers are classed by the endpoint at the end of their chain, as the clock tree stage reports them, and the ECO's hold and repair buffers are told apart by the ECO's input database. The script fails if more than 1 in 2,000 placed cells are left without a unit. The release 1.1 changes remove 224 registers of the start masks and most of the hold buffers (runs 028 and 030), and its breakdown replaces this one once it is built.
 
 Floorplan
 ---------
