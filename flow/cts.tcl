@@ -59,6 +59,139 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0
   -sink_clustering_enable -repair_clock_nets -clk_nets {clk_core clk_reg}
 report_cts -out_file $out/reports/cts_builder.txt
 
+# register leaves onto the gate tree
+# The builder gives the clock gates and the ungated registers trees of their own that meet only at
+# the port, so a path between the two kinds shares no clock buffer and carries the derates of both
+# whole branches, about 40 ps at SS. Each register leaf buffer is therefore moved onto a gate's
+# clock net within 30 um whose arrival is within 15 ps of its own, one leaf to a net, since five
+# leaves on one net made it 20 ps late. The register tree's trunk is then removed.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# nets from the clock port down to a clock pin's net
+proc clock_path {net} {
+  set path {}
+  while {$net ne "NULL"} {
+    set path [linsert $path 0 $net]
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $path
+}
+
+proc clock_port_of {net} {
+  set top [lindex [clock_path $net] 0]
+  foreach bterm [$top getBTerms] {
+    return [$bterm getName]
+  }
+  return ""
+}
+
+# mean clock arrival at a pin in ps, as the port budgets measure it
+proc pin_arrival {iterm corner} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    return [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return ""
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx4_ASAP7_75t_R"} continue
+  set pin [$inst findITerm CLK]
+  set net [$pin getNet]
+  if {[dict exists $taps [$net getName]]} continue
+  set points [lmap iterm [$net getITerms] {centre_of [$iterm getInst]}]
+  dict set taps [$net getName] [list $net [clock_port_of $net] [pin_arrival $pin SS] $points]
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  set driver [net_driver [[$inst findITerm CLK] getNet]]
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    dict set leaves [$driver getName] $driver
+  }
+}
+set hang [open $out/reports/cts_leaves.txt w]
+set taps_taken [dict create]
+dict for {name leaf} $leaves {
+  set input [$leaf findITerm A]
+  set clock [clock_port_of [$input getNet]]
+  set arrival [pin_arrival $input SS]
+  lassign [centre_of $leaf] lx ly
+  set best ""
+  dict for {tap_name tap} $taps {
+    lassign $tap net tap_clock tap_arrival points
+    if {$tap_clock ne $clock || [dict exists $taps_taken $tap_name] || $arrival eq "" || $tap_arrival eq ""} continue
+    if {abs($tap_arrival - $arrival) > 15} continue
+    set distance [tcl::mathfunc::min {*}[lmap point $points {expr {abs([lindex $point 0] - $lx) + abs([lindex $point 1] - $ly)}}]]
+    if {$distance > 30} continue
+    set cost [expr {abs($tap_arrival - $arrival) + $distance / 2.0}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $tap_name
+      set best_cost $cost
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts $hang "$name keeps its branch"
+    continue
+  }
+  dict set taps_taken $best 1
+  lassign [dict get $taps $best] net tap_clock tap_arrival
+  $input disconnect
+  $input connect $net
+  puts $hang [format "%s on %s, %.1f um, %.1f ps for %.1f ps" $name $best $best_distance $tap_arrival $arrival]
+}
+close $hang
+
+set removed 1
+while {$removed} {
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength [lsearch -all -inline -not -glob [lmap load $loads {$load getName}] clkload*]]} continue
+    lappend idle [list $inst $net $loads]
+  }
+  set removed [llength $idle]
+  foreach entry $idle {
+    lassign $entry inst net loads
+    foreach load $loads {
+      odb::dbInst_destroy $load
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
 # SRAM clock pins on the nearest ungated leaf
 set hang [open $out/reports/cts_sram_clocks.txt w]
 foreach pin $sram_pins {
@@ -117,8 +250,252 @@ join_feed_regions $block
 detailed_placement
 
 # port budgets follow the tree
+# The budgets count from the register nearest the mean clock arrival, which the SDC picks when it
+# is read. Read before any parasitics, it picked a register 10 ps early at SS, and every input took
+# that much more hold delay than sign-off, which reads the SDC on extracted parasitics, asks for.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/erg_func.sdc
+
+# scan chains along the built tree
+# A scan link between two registers that share few clock buffers carries the derates of the rest
+# of both branches, and the chains stitched by placement took 2,398 hold buffers on their scan
+# inputs in run 027. The chains are therefore stitched again here. Each chain takes whole clock
+# nets from a stripe of the core, so every chain keeps its ends near the scan pins. Each half of
+# the stripe is taken in the tree's own order, subtrees by the mean height of their flops, so that
+# consecutive flops share all but the last few buffers. The nets under one gate net go earliest
+# first, which puts the later register at the launch end of every link between subtrees.
+proc data_source {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return {}
+    }
+    if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [list inst $driver]
+    }
+  }
+  return {}
+}
+
+proc tree_order {a b} {
+  global groups_info heights direction
+  lassign [dict get $groups_info $a] x path_a arrival_a
+  lassign [dict get $groups_info $b] x path_b arrival_b
+  foreach net_a $path_a net_b $path_b {
+    if {$net_a eq $net_b} continue
+    if {$net_a eq ""} {
+      return -1
+    }
+    if {$net_b eq ""} {
+      return 1
+    }
+    if {$net_a eq [lindex $path_a end] && $net_b eq [lindex $path_b end] && $arrival_a != $arrival_b} {
+      return [expr {$arrival_a < $arrival_b ? -1 : 1}]
+    }
+    set height_a [dict get $heights $net_a]
+    set height_b [dict get $heights $net_b]
+    if {$height_a != $height_b} {
+      return [expr {$direction * ($height_a < $height_b ? -1 : 1)}]
+    }
+    return [string compare $net_a $net_b]
+  }
+  return 0
+}
+
+proc flop_order {a b} {
+  global direction
+  lassign [centre_of $a] xa ya
+  lassign [centre_of $b] xb yb
+  if {$ya != $yb} {
+    return [expr {$direction * ($ya < $yb ? -1 : 1)}]
+  }
+  return [expr {$xa < $xb ? -1 : 1}]
+}
+
+proc stitch_order {names} {
+  global groups groups_info heights direction
+  set total 0
+  set sized {}
+  foreach name $names {
+    set count [llength [dict get $groups $name]]
+    incr total $count
+    lappend sized [list $name [lindex [dict get $groups_info $name] 0] $count]
+  }
+  set west {}
+  set east {}
+  set count 0
+  foreach entry [lsort -real -index 1 $sized] {
+    lassign $entry name x size
+    if {$count + $size / 2.0 <= $total / 2.0} {
+      lappend west $name
+    } else {
+      lappend east $name
+    }
+    incr count $size
+  }
+  set order {}
+  foreach half [list $west $east] direction {1 -1} {
+    set ys [dict create]
+    foreach name $half {
+      set path [lindex [dict get $groups_info $name] 1]
+      foreach inst [dict get $groups $name] {
+        foreach net $path {
+          dict lappend ys $net [lindex [centre_of $inst] 1]
+        }
+      }
+    }
+    set heights [dict map {net values} $ys {expr {[tcl::mathop::+ {*}$values] / double([llength $values])}}]
+    foreach name [lsort -command tree_order $half] {
+      lappend order {*}[lsort -command flop_order [dict get $groups $name]]
+    }
+  }
+  return $order
+}
+
+sta::worst_slack_cmd max
+set flops {}
+set domain [dict create]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    dict set domain $inst [clock_port_of $net]
+    dict lappend groups [$net getName] $inst
+    lappend flops $inst
+  }
+}
+set groups_info [dict create]
+dict for {name members} $groups {
+  set xs [lmap inst $members {lindex [centre_of $inst] 0}]
+  set path [lrange [lmap net [clock_path [[[lindex $members 0] findITerm CLK] getNet]] {$net getName}] 1 end]
+  dict set groups_info $name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $path \
+    [pin_arrival [[lindex $members 0] findITerm CLK] FF]]
+}
+
+# A synchronizer's first stage ends no chain, as in the scan stage.
+set first_stages {}
+foreach inst $flops {
+  set source [data_source [[$inst findITerm D] getNet]]
+  if {$source eq ""} continue
+  lassign $source kind what
+  if {$kind eq "port" && $what in {rst_core_n rst_reg_n}} {
+    lappend first_stages $inst
+  } elseif {$kind eq "inst" && [dict exists $domain $what] && [dict get $domain $what] ne [dict get $domain $inst]} {
+    lappend first_stages $inst
+  }
+}
+
+# The scan stage left each chain's input net at its head and a buffer towards scan_out at its tail.
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head ""
+  while {$head eq ""} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set head $net
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$head eq "" && $next eq ""} {
+      error "scan_in\[$chain\] reaches no scan input"
+    }
+    set net $next
+  }
+  lappend heads $head
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set tail ""
+  while {$tail eq ""} {
+    set input [[net_driver $net] findITerm A]
+    if {![string match BUF* [[[net_driver [$input getNet]] getMaster] getName]]} {
+      set tail $input
+    }
+    set net [$input getNet]
+  }
+  lappend tails $tail
+}
+
+# Chains 0 to 14 take clk_core in stripes of whole clock nets, and chain 15 clk_reg.
+set core_chains [expr {$scan_chains - 1}]
+set core_count 0
+set core_groups {}
+set reg_groups {}
+dict for {name members} $groups {
+  if {[dict get $domain [lindex $members 0]] eq "clk_core"} {
+    lappend core_groups [list $name [lindex [dict get $groups_info $name] 0] [llength $members]]
+    incr core_count [llength $members]
+  } else {
+    lappend reg_groups $name
+  }
+}
+set stripes [lrepeat $core_chains {}]
+set count 0
+foreach entry [lsort -real -index 1 $core_groups] {
+  lassign $entry name x size
+  set chain [expr {min($core_chains - 1, int(($count + $size / 2.0) * $core_chains / $core_count))}]
+  lset stripes $chain [concat [lindex $stripes $chain] [list $name]]
+  incr count $size
+}
+set orders [lmap names [concat $stripes [list $reg_groups]] {stitch_order $names}]
+
+foreach inst $flops {
+  [$inst findITerm SI] disconnect
+}
+set report [open $out/reports/cts_scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order [lindex $orders $chain]
+  while {[lindex $order end] in $first_stages} {
+    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
+  set net [lindex $heads $chain]
+  set index 0
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block scan_${chain}_tree_$index]
+      $output connect $net
+    }
+    incr index
+  }
+  [lindex $tails $chain] disconnect
+  [lindex $tails $chain] connect $net
+  puts $report [format "chain %2d %-8s %5d flops, first %s, last %s" $chain [dict get $domain [lindex $order 0]] \
+    [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $report
+
+# repair buffers that served only a scan input
+set idle 1
+while {$idle} {
+  set idle 0
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || ![string match BUF* [[$inst getMaster] getName]] ||
+        [regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    set idle 1
+    break
+  }
+}
+
 estimate_parasitics -placement
 report_clock_skew -setup > $out/reports/cts_skew_before_repair.txt
 set before [open $out/reports/cts_before_repair.txt w]
