@@ -511,6 +511,14 @@ close $before
 # With the functional margin on them too, thousands of chain links that already met hold took
 # 5,332 buffers, so that pass repairs only what misses by more than its own small margin.
 repair_timing -setup -verbose
+
+# The resizer builds all hold delay from one cell, the best delay for its area among those allowed,
+# and the platform's pattern for weak cells also bars the kit's delay cells, which left BUFx2 at
+# about 15 ps each at FF. The inputs need 35 to 50 ps each, because their minimum delay of 0
+# counts from the mean clock arrival with the derates on the whole clock path, so the delay cells
+# are allowed for the hold passes. On the same tree they took 1,037 HB4xp67 (106 um2) where
+# 2,219 BUFx2 took 162 um2, with the same slack at both corners.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $shift_hold_margin -verbose
@@ -548,6 +556,45 @@ foreach scene [sta::scenes] {
   report_clock_skew -setup -scenes $scene > $reports/cts_skew_$scene.txt
   report_clock_skew -hold -scenes $scene >> $reports/cts_skew_$scene.txt
   report_clock_latency -scenes $scene > $reports/cts_latency_$scene.txt
+}
+
+# registers on port paths against the mean clock arrival at each corner
+lassign [::clock_arrival::measure clk_core] clock pins means
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ni {0 1}} {
+    lappend inputs $port
+  }
+}
+set on_ports [dict create]
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+  dict set on_ports [get_full_name $cell] 1
+}
+set furthest 0.0
+set furthest_at ""
+dict for {pin corners} $pins {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {![dict exists $on_ports $name]} continue
+  dict for {corner time} $corners {
+    set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+    if {abs($offset) > abs($furthest)} {
+      set furthest $offset
+      set furthest_at "$corner, $name"
+    }
+  }
+}
+puts $summary [format "port registers %d, furthest %.1f ps from the mean clock arrival at %s" \
+  [dict size $on_ports] $furthest $furthest_at]
+set spread [dict create]
+dict for {pin corners} $pins {
+  dict for {corner time} $corners {
+    dict lappend spread $corner [expr {$time * 1e12}]
+  }
+}
+dict for {corner times} $spread {
+  puts $summary [format "%s register clock arrival %.1f to %.1f ps, mean %.1f ps" $corner \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[dict get $means $corner] * 1e12}]]
 }
 
 # slew at every clock pin of the tree, each corner
