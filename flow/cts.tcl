@@ -54,8 +54,16 @@ foreach inst [$block getInsts] {
 # tree for both clocks
 # A tree of the platform's BUFx4 put the registers 900 ps from the port and the large clock gates
 # 535 ps ahead of their own registers, which every enable path lost. BUFx12f shortens both.
-set clock_buffers {BUFx12f_ASAP7_75t_R}
+# Leaves are BUFx6f without dummy loads: two leaves in three drive four or five gate pins at about
+# 10 fF, where BUFx6f is within 6 ps of BUFx12f at half its area and input load. On run 027's
+# placement that took 79 um2 off the tree's 197 with no wider spread of register arrivals.
+# The builder takes the gates for macros and groups up to four of them on a leaf over as much as
+# 176 um by default. Run 027's skid register gate of the ingress port sat 90 um from its leaf, so
+# its port registers were the latest in the design, and groups are held to 30 um here.
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0] \
+  -sink_clustering_buffer [lindex $clock_buffers 1] -dont_use_dummy_load \
+  -macro_clustering_max_diameter 30 \
   -sink_clustering_enable -repair_clock_nets -clk_nets {clk_core clk_reg}
 report_cts -out_file $out/reports/cts_builder.txt
 
@@ -64,7 +72,10 @@ report_cts -out_file $out/reports/cts_builder.txt
 # the port, so a path between the two kinds shares no clock buffer and carries the derates of both
 # whole branches, about 40 ps at SS. Each register leaf buffer is therefore moved onto a gate's
 # clock net within 30 um whose arrival is within 15 ps of its own, one leaf to a net, since five
-# leaves on one net made it 20 ps late. The register tree's trunk is then removed.
+# leaves on one net made it 20 ps late. Leaves left over, such as those in the feed channels, may
+# then reach further and share a net: a leaf kept on the register tree's trunk came out up to 50
+# ps early at SS once the other leaves had left it. The trunk is then removed as far as it drives
+# nothing.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -135,34 +146,42 @@ foreach inst [$block getInsts] {
 }
 set hang [open $out/reports/cts_leaves.txt w]
 set taps_taken [dict create]
-dict for {name leaf} $leaves {
-  set input [$leaf findITerm A]
-  set clock [clock_port_of [$input getNet]]
-  set arrival [pin_arrival $input SS]
-  lassign [centre_of $leaf] lx ly
-  set best ""
-  dict for {tap_name tap} $taps {
-    lassign $tap net tap_clock tap_arrival points
-    if {$tap_clock ne $clock || [dict exists $taps_taken $tap_name] || $arrival eq "" || $tap_arrival eq ""} continue
-    if {abs($tap_arrival - $arrival) > 15} continue
-    set distance [tcl::mathfunc::min {*}[lmap point $points {expr {abs([lindex $point 0] - $lx) + abs([lindex $point 1] - $ly)}}]]
-    if {$distance > 30} continue
-    set cost [expr {abs($tap_arrival - $arrival) + $distance / 2.0}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $tap_name
-      set best_cost $cost
-      set best_distance $distance
+foreach {reach share} {30 1 45 2 90 3} {
+  set left [dict create]
+  dict for {name leaf} $leaves {
+    set input [$leaf findITerm A]
+    set clock [clock_port_of [$input getNet]]
+    set arrival [pin_arrival $input SS]
+    lassign [centre_of $leaf] lx ly
+    set best ""
+    dict for {tap_name tap} $taps {
+      lassign $tap net tap_clock tap_arrival points
+      if {$tap_clock ne $clock || $arrival eq "" || $tap_arrival eq ""} continue
+      if {[dict exists $taps_taken $tap_name] && [dict get $taps_taken $tap_name] >= $share} continue
+      if {abs($tap_arrival - $arrival) > 15} continue
+      set distance [tcl::mathfunc::min {*}[lmap point $points {expr {abs([lindex $point 0] - $lx) + abs([lindex $point 1] - $ly)}}]]
+      if {$distance > $reach} continue
+      set cost [expr {abs($tap_arrival - $arrival) + $distance / 2.0}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $tap_name
+        set best_cost $cost
+        set best_distance $distance
+      }
     }
+    if {$best eq ""} {
+      dict set left $name $leaf
+      continue
+    }
+    dict incr taps_taken $best
+    lassign [dict get $taps $best] net tap_clock tap_arrival
+    $input disconnect
+    $input connect $net
+    puts $hang [format "%s on %s, %.1f um, %.1f ps for %.1f ps" $name $best $best_distance $tap_arrival $arrival]
   }
-  if {$best eq ""} {
-    puts $hang "$name keeps its branch"
-    continue
-  }
-  dict set taps_taken $best 1
-  lassign [dict get $taps $best] net tap_clock tap_arrival
-  $input disconnect
-  $input connect $net
-  puts $hang [format "%s on %s, %.1f um, %.1f ps for %.1f ps" $name $best $best_distance $tap_arrival $arrival]
+  set leaves $left
+}
+dict for {name leaf} $leaves {
+  puts $hang "$name keeps its branch"
 }
 close $hang
 
