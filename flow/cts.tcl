@@ -185,6 +185,7 @@ dict for {name leaf} $leaves {
 }
 close $hang
 
+# trunk left without loads
 set removed 1
 while {$removed} {
   set idle {}
@@ -542,6 +543,28 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $shift_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
+
+# Scan links keep BUFx2, since the floorplan check follows a scan link through BUF and INV cells
+# only. Delay cells between a scan input and the flop or port that shifts into it become BUFx2,
+# and both hold passes run again without the delay cells.
+set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+set plain [$db findMaster BUFx2_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SI] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    if {[string match HB* [[$driver getMaster] getName]]} {
+      $driver swapMaster $plain
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $shift_hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
 source flow/supplies.tcl
 
 join_feed_regions $block
@@ -652,6 +675,7 @@ foreach scene [sta::scenes] {
 
 # cells and area after the tree
 set counts [dict create clock 0 hold 0]
+set areas [dict create clock 0.0 hold 0.0]
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
@@ -667,11 +691,14 @@ foreach inst [$block getInsts] {
   incr cells
   if {[regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]]} {
     dict incr counts clock
+    dict set areas clock [expr {[dict get $areas clock] + $area}]
   } elseif {[string match hold* [$inst getName]]} {
     dict incr counts hold
+    dict set areas hold [expr {[dict get $areas hold] + $area}]
   }
 }
-puts $summary "placed cells $cells (taps excluded), clock buffers [dict get $counts clock], hold buffers [dict get $counts hold]"
+puts $summary [format "placed cells %d (taps excluded), clock buffers %d (%.1f um2), hold buffers %d (%.1f um2)" \
+  $cells [dict get $counts clock] [dict get $areas clock] [dict get $counts hold] [dict get $areas hold]]
 
 # hold buffers by the endpoint they serve, followed down each chain
 proc hold_endpoint {inst} {
