@@ -100,7 +100,8 @@ proc centre {inst} {
 # back down the east half, so that both of its ends lie near the scan pins on the south edge.
 # Along a half stripe the flops are taken in bands of $scan_band um, and within a band the flops
 # of one clock net follow each other. A link between two clock gates' flops carries their skew,
-# and chains stitched by location alone took 5,332 hold buffers on their scan inputs.
+# and chains stitched by location alone took 5,332 hold buffers on their scan inputs. The clock
+# tree stage stitches the chains again along the built tree, so this order serves placement only.
 set core_flops {}
 set reg_flops {}
 foreach inst $flops {
