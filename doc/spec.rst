@@ -284,7 +284,7 @@ The only clock-domain crossing is the register port. Its request is a four-phase
 
 Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``erg_clock_gate`` on the wide data groups (event slots, lane queues, tracking entries, lost record), with its test enable on ``scan_en``, and synthesis infers the same cell on every other register group with an enable. The feed stages are not gated because they load every cycle. The egress port buffers gate each entry on its write alone, so that ``eg*_ready`` reaches only a few flops and no gate's enable.
 
-A register group behind one gate holds up to 273 flops spread over its unit, and a tree under such a gate clocks the gate several hundred picoseconds ahead of its flops, which every enable path loses. After placement each gate is therefore cloned by location, so that one copy serves at most 20 flops that lie within 30 um of each other (width plus height of their box) and is placed among them. The span bound keeps the clock slew at the flops within the 60 ps limit at TT, which groups of 20 flops over up to 114 um broke with 106.6 ps (run 013). The clones share the enable and test enable of the gate in the netlist. Before the clock tree every copy is sized to ``ICGx4_ASAP7_75t_R``, which drives its flops without buffers, and the tree is built for the two clock ports' nets only. The tree builder counts each gate's own delay as an insertion delay and clocks the gates ahead of the ungated registers by about that much, 45 ps at SS on average in run 027, so the gated registers come level with the ungated ones. An enable path therefore loses the gate delay and its branch against a path between registers, 116 ps at SS on run 016's worst path, and that is where its remaining setup misses lay. The ECO on the routed database therefore clocks such a gate later, by a ``BUFx4f`` ahead of its clock pin (at most two), where the enable has less than 20 ps of setup slack at SS on the extracted parasitics, every path from the gate's registers keeps 40 ps after the added delay, and each of its registers that starts or ends a port path stays within 32 ps of the mean clock arrival at SS and FF, so that the port registers keep the 44.4 ps limit on their skew. The gate and its registers move later together: the enable gains the buffer's delay, paths from the registers lose it, paths into them gain it, and hold is repaired afterwards in both modes.
+A register group behind one gate holds up to 273 flops spread over its unit, and a tree under such a gate clocks the gate several hundred picoseconds ahead of its flops, which every enable path loses. After placement each gate is therefore cloned by location, so that one copy serves at most 20 flops that lie within 30 um of each other (width plus height of their box) and is placed among them. The span bound keeps the clock slew at the flops within the 60 ps limit at TT, which groups of 20 flops over up to 114 um broke with 106.6 ps (run 013). The clones share the enable and test enable of the gate in the netlist. Before the clock tree every copy is sized to ``ICGx4_ASAP7_75t_R``, which drives its flops without buffers, and the tree is built for the two clock ports' nets only. The tree builder takes the gates for sinks with an insertion delay of their own and clocks them ahead of the ungated registers by about the gate's delay, 45 ps at SS on average in run 027, which brings the gated registers nearly level with the ungated ones. An enable path therefore loses the gate delay and its branch against a path between registers, 116 ps at SS on run 016's worst path, and that is where its remaining setup misses lay. The ECO on the routed database therefore clocks such a gate later, by a ``BUFx4f`` ahead of its clock pin (at most two), where the enable has less than 20 ps of setup slack at SS on the extracted parasitics, every path from the gate's registers keeps 40 ps after the added delay, and each of its registers that starts or ends a port path stays within 32 ps of the mean clock arrival at SS and FF, so that the port registers keep the 44.4 ps limit on their skew. The gate and its registers move later together: the enable gains the buffer's delay, paths from the registers lose it, paths into them gain it, and hold is repaired afterwards in both modes.
 
 The ECO's incremental route costs setup against the resizer's estimate: in run 023 its repair estimated +20.0 ps at SS and read -5.0 ps once routed and extracted, and the sign-off command then failed three outputs by up to 11.0 ps and one far-load buffer's input on slew (323 ps against 320), while run 022's route of the same files had passed. The final stage therefore ends with threshold-voltage swaps on the extracted parasitics (``flow/vt_swap.tcl``, a session of its own after extraction). The kit's cells come in R, L and SL flavours with one footprint, the same pins and the same layout but for the threshold-voltage layer, so a swap moves no cell and changes no wire. Each combinational cell on a data path within 20 ps of failing setup at SS moves one flavour faster, and so does the driver of each net whose slew at SS comes within 20 ps of the 320 ps limit; flops, clock gates and clock-network cells keep their flavour, so the tree and its skew do not change. On run 023's ECO database (run 024) the stage swapped 159 cells for setup and one for slew.
 
@@ -294,7 +294,7 @@ The tree builder gives the clock gates and the ungated registers trees of their 
 
 Scan is full scan with 16 chains, each within one clock domain, stitched by placement after scan flops replace plain flops. A scan link between registers that share few clock buffers needs hold delay for the derates of the rest of both branches, and in run 027 the chains took 2,398 hold buffers on their scan inputs. The clock tree stage therefore stitches the chains again before timing repair. Each chain takes whole clock nets from a vertical stripe of the core, climbs the west half of its stripe and comes back down the east half, so both ends stay near the scan pins. Within each half the flops follow the tree, subtrees taken by the mean height of their flops, so that consecutive flops share all but the last few clock buffers. The nets under one gate net are taken earliest first, which puts the later register at the launch end of each link between subtrees. The kit's ``SDFHx1`` has only QN, so the chains invert.
 
-Every input from outside needs 35 to 50 ps of hold delay at FF, because its minimum input delay of 0 counts from the mean clock arrival, with the derates on the whole clock path, and no clock placement within the 44.4 ps port skew limit removes that. The hold repair builds all its delay from one cell, the one with the most delay for its area, so the clock tree stage allows the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the flow otherwise bars together with the other weak cells. One ``HB4xp67`` gives about 36 ps at FF for 1.4 times the area of a ``BUFx2``, which gives about 15 ps. Scan links keep ``BUFx2``, because the floorplan check follows a scan link through buffers and inverters only.
+Every input from outside needs hold delay, about 30 ps at FF at a register clocked at the mean and more at a later one, because its minimum input delay of 0 counts from the mean clock arrival with the derates on the whole clock path. No clock placement within the 44.4 ps port skew limit removes that. The hold repair builds all its delay from one cell, the one with the most delay for its area, so the clock tree stage allows the kit's delay cells (``HB1xp67`` to ``HB4xp67``), which the flow otherwise bars together with the other weak cells. One ``HB4xp67`` gives about 36 ps at FF for 1.4 times the area of a ``BUFx2``, which gives about 15 ps. Scan links keep ``BUFx2``, because the floorplan check follows a scan link through buffers and inverters only.
 
 Floorplan
 ---------
