@@ -5,7 +5,6 @@ set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 
 read_db $out/route/groute.odb
 set ::clock_tree_built 1
-read_sdc constraints/erg_func.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set reports $out/reports
 
@@ -37,6 +36,10 @@ write_spef $out/route/routed.spef
 foreach scene [sta::scenes] {
   read_spef -corner $scene $out/route/routed.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read, so it is read on the extracted parasitics, as sign-off reads it.
+read_sdc constraints/erg_func.sdc
 
 # timing with extracted parasitics, each corner
 set summary [open $reports/droute_timing.txt w]

@@ -5,7 +5,6 @@ set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 
 read_db $out/route/routed.odb
 set ::clock_tree_built 1
-read_sdc constraints/erg_func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
@@ -28,6 +27,10 @@ proc timing_summary {channel label} {
 foreach scene [sta::scenes] {
   read_spef -corner $scene $out/route/routed.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read, so it is read on the extracted parasitics, as sign-off reads it.
+read_sdc constraints/erg_func.sdc
 timing_summary $summary before
 
 set before [dict create]

@@ -5,7 +5,6 @@ set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 
 read_db $out/route/eco.odb
 set ::clock_tree_built 1
-read_sdc constraints/erg_func.sdc
 set reports $out/reports
 
 # fill every row
@@ -38,6 +37,10 @@ write_spef $out/final.spef
 foreach scene [sta::scenes] {
   read_spef -corner $scene $out/final.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read, so it is read on the extracted parasitics, as sign-off reads it.
+read_sdc constraints/erg_func.sdc
 
 set handle [open $reports/final_antenna_count.txt w]
 puts $handle $antenna_violations

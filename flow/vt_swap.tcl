@@ -134,10 +134,13 @@ set reports $out/reports
 
 read_db $out/final.odb
 set ::clock_tree_built 1
-read_sdc constraints/erg_func.sdc
 foreach scene [sta::scenes] {
   read_spef -corner $scene $out/final.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read, so it is read on the extracted parasitics, as sign-off reads it.
+read_sdc constraints/erg_func.sdc
 
 set summary [open $reports/final_timing.txt w]
 proc timing_summary {channel label} {
