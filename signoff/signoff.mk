@@ -70,3 +70,19 @@ signoff:
 	wait $$b0 || status=1; \
 	cat $(BUILD)/signoff/b0.log; \
 	exit $$status
+
+# the release bars on the build of make signoff, both revisions side by side
+.PHONY: signoff-release
+signoff-release:
+	@status=0; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_A0_FILES) --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/release_a0 \
+	  > $(BUILD)/signoff/release_a0.log 2>&1 & a0=$$!; \
+	signoff run $(SIGNOFF_B0_CONFIG) $(SIGNOFF_B0_FILES) --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/release_b0 \
+	  > $(BUILD)/signoff/release_b0.log 2>&1 & b0=$$!; \
+	wait $$a0 || status=1; \
+	cat $(BUILD)/signoff/release_a0.log; \
+	wait $$b0 || status=1; \
+	cat $(BUILD)/signoff/release_b0.log; \
+	exit $$status
+

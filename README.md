@@ -95,6 +95,9 @@ It runs the project's own checks on their bad inputs (the XOR pairs among them),
 | `make signoff-full`, `make signoff-b0-full` | the whole sign-off run of A0, of B0 |
 | `make scan-shift`, `make reset-x`, `make own-checks` | the project's own scan shift simulation, four-state reset simulation and target checks |
 | `make signoff` | everything from a clean checkout: A0's layout to GDS, B0 from it, the views of both, both whole sign-off runs and every own script with its bad input |
+| `make signoff-release` | `signoff run --release` for A0 and B0 side by side, on the build of `make signoff` |
+| `make size-breakdown`, `make placement-picture` | placed cells by unit from the final database, and the README's placement picture |
+| `make tb-lanes5`, `make rtl-trace STREAM=N` | the bench's functional runs on a five-lane copy of the top, and a cycle trace of a latency stream in the RTL against the reference model |
 
 ## Layout of the repository
 
