@@ -135,6 +135,55 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
 
+# neighbours of the changed cells
+# The router keeps each unchanged cell's pin access from the detailed route, and a new or resized
+# cell beside it can leave that access point illegal, which stops the incremental route
+# (DRT-1231 on a scan-enable pin in three rounds running in run 031). Each unchanged cell within
+# two sites of a changed cell in its row therefore has its signal nets routed again, so that the
+# router finds its access points anew. Clock nets and the spares' tie nets keep their wires.
+set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set changed_names [dict create]
+foreach inst $changed {
+  dict set changed_names [$inst getName] 1
+}
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $by_row [$box yMin]]} continue
+  set low [expr {[$box xMin] - $reach}]
+  set high [expr {[$box xMax] + $reach}]
+  foreach entry [dict get $by_row [$box yMin]] {
+    lassign $entry left right other
+    if {$right < $low || $left > $high} continue
+    if {[dict exists $changed_names [$other getName]]} continue
+    dict set neighbours [$other getName] $other
+  }
+}
+set neighbour_nets [dict create]
+dict for {name inst} $neighbours {
+  if {[$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    if {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    $iterm disconnect
+    $iterm connect $net
+    dict set neighbour_nets [$net getName] $net
+  }
+}
+dict for {name net} $neighbour_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts $summary "neighbours of changed cells [dict size $neighbours], their signal nets routed again [dict size $neighbour_nets]"
+
 proc destroy_wires {insts} {
   set nets [dict create]
   foreach inst $insts {
