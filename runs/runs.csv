@@ -29,3 +29,4 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,placed_cells,note
 028,start_rule,63be1ae,bench and model; synthesis to global route (flow of release 1.0),-29.7 at global route (+1.9 at placement),-1265.5 at global route,-7.9 at SS; -9.3 at FF (global route),not judged,not run,,80322 at the clock tree,report latency 10 cycles on every chained and replayed stream (30 on release 1.0 RTL); rates 4.500 to 4.501; coverage and mutants full
 029,release_rebuilt,dea67d9 on another machine,make signoff from a clean checkout (reported; logs not kept),+15.1 (B0 +9.3),,+4.5 at FF,,,,81899,both sign-off runs PASS; own target check FAIL utilization 53.006%; route differed from run 027 from detailed route on
 030,hold_buffers,c356054 with the clock tree stage of f198cbb,clock tree and global route on run 027 placement,-42.3 at global route (+0.7 at the tree),,+8.9 at FF (tree); -15.4 at FF (global route),0,not run,,77076 at the clock tree,hold cells 859 against 4676 (scan inputs 96 against 2398); utilization 52.0% at the tree against 52.8%; port registers 40.1 ps from the mean
+031,first_clean_run,42e58d8,make signoff from a clean checkout; stopped in the fourth ECO round,-45.7 at detailed route,-3713.1 at detailed route,+1.5 at SS; -10.0 at FF (detailed route),0,0 router violations,,76566 at the clock tree,hold buffers 843 at the tree; utilization 51.9% at the tree; ECO stopped three rounds on a scan-enable pin without access (DRT-1231)
