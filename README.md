@@ -10,7 +10,7 @@ The ports, registers and message format are given in the Interface document, the
 
 ## Status
 
-Release 1.1 is in progress and not yet built or signed off. Its RTL changes the start rule (commit `63be1ae`, `runs/028_start_rule.rst`): a session's first beat now enters its port buffer at once and waits there, with `eg{p}_valid` low, until the session's previous first beat has left another port. The testbench's new chained-session streams and the reference model's worst streams, which took release 1.0's RTL to 30 cycles, now give 10 cycles, and the goal `bench_report_latency_chained_cycles` of the locked limits is met in the bench on the A0 and B RTL. The clock tree stage now moves register leaves onto the gate tree, stitches the scan chains again along the built tree and lets hold repair use the kit's delay cells (commit `42e58d8`), which at the tree stage of release 1.0's placement cut the hold buffers from 4,676 to 823 and the utilization from 52.8% to 52.0%. Neither change has yet been through detailed routing, the ECO or the sign-off command. Release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029), so the route repeats at a fixed thread count on one machine but not across machines.
+Release 1.1 is in progress and not yet built or signed off. Its RTL changes the start rule (commit `63be1ae`, `runs/028_start_rule.rst`): a session's first beat now enters its port buffer at once and waits there, with `eg{p}_valid` low, until the session's previous first beat has left another port. The testbench's new chained-session streams and the reference model's worst streams, which took release 1.0's RTL to 30 cycles, now give 10 cycles, and the goal `bench_report_latency_chained_cycles` of the locked limits is met in the bench on the A0 and B RTL, with full coverage and every drawn mutant caught. The clock tree stage now moves register leaves onto the gate tree, stitches the scan chains again along the built tree and lets hold repair use the kit's delay cells (`runs/030_hold_buffers.rst`). In the clean runs of the release 1.1 flow (runs 031 and 032) the hold buffers after the tree fell from 4,676 to 891, the placed cells after the tree from 81,021 to 76,614 and the utilization after the tree from 52.8% to 51.9%, and detailed routing took 44 minutes with no violation. Both runs stopped in the ECO's incremental route on a scan-enable pin without an access point (DRT-1231), so the final database, B0 and the sign-off runs of release 1.1 are still to come. Release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029): the route repeats at a fixed thread count on one machine, but not across machines.
 
 Release 1.0 is commit `c356054`. Run 027 (`runs/027_release.rst`) is one `make signoff THREADS=10 SIGNOFF_RECORD=--record` on a clean checkout of that commit with an empty `build/` and an empty `HOME`, not stopped or resumed, followed by `signoff run --release` on the same build for each revision. It ended:
 
