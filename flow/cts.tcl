@@ -230,8 +230,8 @@ foreach pin $sram_pins {
   }
   set leaf [[$best findITerm CLK] getNet]
 
-  # A buffer of its own beside the macro, driven from the leaf buffer's input, keeps the long
-  # wire to the macro pin off the leaf's flops, whose clock slew it raised to 112 ps.
+  # A buffer of its own, driven from above the leaf buffer, keeps the long wire to the macro pin
+  # off the leaf's flops, whose clock slew it raised to 112 ps.
   set leaf_driver ""
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -255,13 +255,37 @@ foreach pin $sram_pins {
     if {$upper eq "" || $upper eq "NULL"} break
     set feed $upper
   }
-  [$buffer findITerm A] connect $feed
+
+  # A repeater at the load of the upper net nearest the macro drives the wire to the buffer. With
+  # the buffer alone beside the macro, up to 85 um of wire hung on the upper net, and the level
+  # below came out 12 to 20 ps late at SS under the three nets that feed macros, which put the
+  # egress port 0 and feed stage 2 registers 40 ps and more after the mean clock arrival. The
+  # buffer alone at that load left 185 ps of slew at the macro pin, and halfway it still put the
+  # egress port 0 registers 53 ps late.
+  set site ""
+  foreach iterm [$feed getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$site eq "" || $distance < $site_distance} {
+      set site [list $ix $iy]
+      set site_distance $distance
+    }
+  }
+  set repeater [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] [$buffer getName]_repeater]
+  set wire_net [odb::dbNet_create $block [$repeater getName]_net]
+  [$repeater findITerm A] connect $feed
+  [$repeater findITerm Y] connect $wire_net
+  $repeater setLocation {*}$site
+  $repeater setPlacementStatus PLACED
+  [$buffer findITerm A] connect $wire_net
   set macro_net [odb::dbNet_create $block [$buffer getName]_net]
   [$buffer findITerm Y] connect $macro_net
   $pin connect $macro_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts $hang [format "%s from %s beside %s, %.1f um" $name [$feed getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  puts $hang [format "%s from %s beside %s, %.1f um, repeater %.1f um from the pin" $name [$feed getName] [$best getName] \
+    [expr {$best_distance / 1000.0}] [expr {$site_distance / 1000.0}]]
 }
 close $hang
 source flow/supplies.tcl
