@@ -336,7 +336,7 @@ A register group behind one gate holds up to 273 flops spread over its unit, and
 
 The ECO's incremental route costs setup against the resizer's estimate: in run 023 its repair estimated +20.0 ps at SS and read -5.0 ps once routed and extracted, and the sign-off command then failed three outputs by up to 11.0 ps and one far-load buffer's input on slew (323 ps against 320), while run 022's route of the same files had passed. The final stage therefore ends with threshold-voltage swaps on the extracted parasitics (``flow/vt_swap.tcl``, a session of its own after extraction). The kit's cells come in R, L and SL flavours with one footprint, the same pins and the same layout but for the threshold-voltage layer, so a swap moves no cell and changes no wire. Each combinational cell on a data path within 20 ps of failing setup at SS moves one flavour faster, and so does the driver of each net whose slew at SS comes within 20 ps of the 320 ps limit; flops, clock gates and clock-network cells keep their flavour, so the tree and its skew do not change. On run 023's ECO database (run 024) the stage swapped 159 cells for setup and one for slew.
 
-The ten SRAM clock pins are taken off the tree while it is built, because the tree builder would give the macros a subtree of their own. Each pin is then driven by a buffer of its own beside the macro, fed from the tree two levels above the leaf buffer of the nearest ungated register. The macros are therefore clocked ahead of the registers that launch into them, by about two buffer stages, which covers the SRAM inputs' hold time without the five hold buffers an input that the first pass needed (about 4,300 on 868 inputs), and gives the read data the same time. The setup paths into the macros lose it, and the flow times them with the rest.
+The ten SRAM clock pins are taken off the tree while it is built, because the tree builder would give the macros a subtree of their own. Each pin is then driven by a buffer of its own beside the macro, fed from the tree two levels above the leaf buffer of the nearest ungated register through a ``BUFx12f_ASAP7_75t_R`` repeater at that upper net's load nearest the macro, so that the wire to the macro, up to 92 um, does not load the upper net. Fed directly, the buffers hung up to 85 um of wire on the three level-3 nets that clock the macros, and the level below came out 12 to 20 ps late at SS. The macros are therefore clocked ahead of the registers that launch into them, by about two buffer stages, which covers the SRAM inputs' hold time without the five hold buffers an input that the first pass needed (about 4,300 on 868 inputs), and gives the read data the same time. The setup paths into the macros lose it, and the flow times them with the rest.
 
 The tree builder gives the clock gates and the ungated registers trees of their own, which meet only at the clock port. In run 027 the gated registers were clocked 14 ps ahead of the ungated ones at SS on average, but a path between the two kinds shared no clock buffer and carried the 5% derates of both whole branches, about 40 ps at SS. Once the tree is built, each register leaf buffer is therefore moved onto a gate's clock net within 30 um whose arrival is within 15 ps of its own, one leaf to a net. Leaves left over, mostly in the feed channels, may go up to 90 um and share a net with two others, because a leaf kept on the register tree's trunk came out up to 50 ps early once the other leaves had left it. The trunk is then removed as far as it drives nothing, so that a gated register and an ungated one nearby share the tree down to the last gate net. The builder takes the gates for macros and by default groups up to four of them on a leaf over as much as 176 um, which put the ingress port's skid register gate 90 um from its leaf in run 027 and made its registers the latest in the design, so groups are held to 30 um. The leaf buffers are ``BUFx6f_ASAP7_75t_R``, because two leaves in three drive four or five gate pins, and the builder adds no dummy loads.
 
