@@ -34,4 +34,4 @@ The ECO delayed 178 clock gates and added 52 far-load buffers, and its repair re
 
     eco round 1: u_ingress.g_body\[3\].body_high\[73\]_reg/SE without access
 
-That flop was run 031's second such pin. In the routed database it abuts ``place10592`` (a ``BUFx2``) on one side and a lane's select register on the other, and its scan-enable net (58 pins) is driven by a slew buffer. Its signal nets were among those routed again, but its gated clock net was not, while the rounds of the make rule, which cleared the same pin in run 031, route every net of the listed cell again, its clock net included. Cells in the rows above and below are not looked at either. The cause is therefore not settled: the neighbour reroute of ``752248b`` did not prevent the stop, and the make rule's further rounds were still running when this record was written.
+That flop was run 031's second such pin. In the routed database it abuts ``place10592`` (a ``BUFx2``) on one side and a lane's select register on the other, and its scan-enable net (58 pins) is driven by a slew buffer. Its signal nets were among those routed again, but its gated clock net was not, while the rounds of the make rule, which cleared the same pin in run 031, route every net of the listed cell again, its clock net included. Cells in the rows above and below are not looked at either. The cause is therefore not settled: the neighbour reroute of ``752248b`` did not prevent the stop, and the make rule's further rounds were still running when this record was written. Round 2, with that flop listed, had passed the first iteration of the incremental route (14,544 violations left to the later iterations) when this record was written.
