@@ -34,4 +34,19 @@ The ECO delayed 178 clock gates and added 52 far-load buffers, and its repair re
 
     eco round 1: u_ingress.g_body\[3\].body_high\[73\]_reg/SE without access
 
-That flop was run 031's second such pin. In the routed database it abuts ``place10592`` (a ``BUFx2``) on one side and a lane's select register on the other, and its scan-enable net (58 pins) is driven by a slew buffer. Its signal nets were among those routed again, but its gated clock net was not, while the rounds of the make rule, which cleared the same pin in run 031, route every net of the listed cell again, its clock net included. Cells in the rows above and below are not looked at either. The cause is therefore not settled: the neighbour reroute of ``752248b`` did not prevent the stop, and the make rule's further rounds were still running when this record was written. Round 2, with that flop listed, had passed the first iteration of the incremental route (14,544 violations left to the later iterations) when this record was written.
+That flop was run 031's second such pin. In the routed database it abuts ``place10592`` (a ``BUFx2``) on one side and a lane's select register on the other, and its scan-enable net (58 pins) is driven by a slew buffer. Its signal nets were among those routed again, but its gated clock net was not, while the rounds of the make rule, which cleared the same pin in run 031, route every net of the listed cell again, its clock net included. Cells in the rows above and below are not looked at either. The cause is therefore not settled: the neighbour reroute of ``752248b`` did not prevent the stop, and the make rule's further rounds were still running when this record was written. Round 2, with that flop listed, stopped later in the route on another pin, ``g_lane\[0\].u_lane.build_target_bytes\[10\]_reg/D``, and the run was stopped in round 3.
+
+Whole route after the ECO
+-------------------------
+
+On run 032's routed database, the ECO was then run once with every signal and clock wire removed after its repair (74,903 nets), so that the whole design was routed again on its guides (a scratch change to ``flow/eco.tcl``, not committed). The route ended with no violation and no pin without access, in 40 minutes at ``THREADS=12`` (peak 39.8 GB), with 916,679 um of wire, but it lost what the repair had gained:
+
+::
+
+    repaired SS setup wns 20.0 ps tns 0.0 ps
+    after SS setup wns -44.7 ps tns -258.0 ps
+    after SS hold wns -2.1 ps tns -6.3 ps
+    after FF hold wns -5.2 ps tns -8.4 ps
+
+Release 1.0's ECO ended at +11.1 ps of setup and +14.4 and +5.9 ps of hold (run 027). A whole route therefore needs a repair after it, on its own parasitics, and that repair's route meets the same pin access as before. The ECO's pin access stays open.
+
