@@ -497,12 +497,64 @@ set orders [lmap names [concat $stripes [list $reg_groups]] {stitch_order $names
 foreach inst $flops {
   [$inst findITerm SI] disconnect
 }
+# chain ends near the mean clock arrival
+# A chain's first flop takes scan_in and its last drives scan_out, so both are registers on port
+# paths, which the port budgets hold within 5% of the period of the mean clock arrival. The tree's
+# order puts whichever flop sorts first or last at the ends, and in run 032 after the SRAM clock
+# repeater chain 0 ended on spare_grid_0_0_sdfh_1, alone on a leaf that the gate tree had emptied,
+# 44.8 ps before the mean at SS after global route against the limit of 44.4. Among the last and
+# the first end_candidates flops of each chain, the one nearest the mean at SS and FF therefore
+# goes to the end, and then the one so nearest among the first goes to the front; each move costs
+# one link out of the tree's order.
+set end_candidates 16
+set chain_means [dict create]
+foreach clock_name {clk_core clk_reg} {
+  lassign [::clock_arrival::measure $clock_name] clock pins means
+  dict set chain_means $clock_name $means
+}
+proc end_distance {inst means} {
+  set distance 0.0
+  foreach corner {SS FF} {
+    set arrival [pin_arrival [$inst findITerm CLK] $corner]
+    if {$arrival eq ""} {
+      error "no clock arrival at [$inst getName]/CLK"
+    }
+    set distance [expr {max($distance, abs($arrival - [dict get $means $corner] * 1e12))}]
+  }
+  return $distance
+}
+proc nearest_mean {candidates means skip} {
+  set best ""
+  set best_distance 0.0
+  foreach inst $candidates {
+    if {$inst in $skip} continue
+    set distance [end_distance $inst $means]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 set report [open $out/reports/cts_scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [lindex $orders $chain]
-  while {[lindex $order end] in $first_stages} {
-    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  set means [dict get $chain_means [dict get $domain [lindex $order 0]]]
+  set was_last [[lindex $order end] getName]
+  set was_first [[lindex $order 0] getName]
+  lassign [nearest_mean [lrange $order end-[expr {$end_candidates - 1}] end] $means $first_stages] last last_distance
+  if {$last eq ""} {
+    error "chain $chain has no flop to end on among its last $end_candidates"
   }
+  set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
+  lassign [nearest_mean [lrange $order 0 [expr {$end_candidates - 1}]] $means [concat $first_stages [list $last]]] first first_distance
+  if {$first eq ""} {
+    error "chain $chain has no flop to start on among its first $end_candidates"
+  }
+  set order [concat [list $first] [lsearch -all -inline -not -exact $order $first]]
+  puts $report [format "chain %d ends: first %s (%.1f ps from the mean, was %s), last %s (%.1f ps, was %s)" \
+    $chain [$first getName] $first_distance $was_first [$last getName] $last_distance $was_last]
   set net [lindex $heads $chain]
   set index 0
   foreach inst $order {

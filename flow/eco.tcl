@@ -184,12 +184,17 @@ dict for {name net} $neighbour_nets {
 }
 puts $summary "neighbours of changed cells [dict size $neighbours], their signal nets routed again [dict size $neighbour_nets]"
 
-proc destroy_wires {insts} {
+proc destroy_wires {insts {reconnect 0}} {
   set nets [dict create]
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
+        if {$reconnect} {
+          # a reconnection marks the net for the incremental global route
+          $iterm disconnect
+          $iterm connect $net
+        }
         dict set nets [$net getName] $net
       }
     }
@@ -227,11 +232,47 @@ flush $summary
 global_route -end_incremental
 
 # incremental detailed route
-# A pin that the router finds without access stops it with DRT-1231, and make then runs the stage
-# again with the pin listed in route/eco_pins.txt. The nets of each listed pin's cell are routed
-# again from new guides.
+# The router takes each unchanged net's wiring as it stands, and a pin that such wiring reaches in a
+# routing window that holds none of the pin's access points stops it with DRT-1231 ("Pin ... does
+# not have access point"). Runs 031 and 032 stopped so on scan-enable and data pins of SDFHx1 flops
+# that no changed cell stands near, a different pin in each round, and routing the listed cell's
+# nets again from new guides carried the next round past it. The route is therefore tried again in
+# this session, up to eco_route_attempts times, each time with the nets of the cell named in the
+# log routed again; the repair is not run again. The log is the stage's own (ECO_LOG), since the
+# error that the router raises carries only its code. Make's rounds (route/eco_pins.txt) stay as
+# the outer fallback.
 # Vias land inside M1 pins, as in flow/droute.tcl, so that M1 keeps the cells' own shapes.
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+set eco_route_attempts 8
+if {![info exists ::env(ECO_LOG)] || ![file exists $::env(ECO_LOG)]} {
+  error "ECO_LOG does not name this stage's log"
+}
+for {set attempt 1} {1} {incr attempt} {
+  set started [clock seconds]
+  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
+      -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1} message]} {
+    puts $summary "detailed route attempt $attempt routed in [expr {[clock seconds] - $started}] s"
+    break
+  }
+  set handle [open $::env(ECO_LOG)]
+  set found [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {$message ne "DRT-1231" || [llength $found] < 2 * $attempt} {
+    error "detailed route attempt $attempt stopped ($message) with no new pin without access in $::env(ECO_LOG)"
+  }
+  set pin [lindex $found end]
+  puts $summary "detailed route attempt $attempt stopped after [expr {[clock seconds] - $started}] s: $pin without access"
+  flush $summary
+  if {$attempt == $eco_route_attempts} {
+    error "detailed route stopped $attempt times on pins without access"
+  }
+  set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
+  if {$inst eq "NULL"} {
+    error "no cell for the pin $pin"
+  }
+  global_route -start_incremental
+  puts $summary "  nets of [$inst getName] routed again: [destroy_wires [list $inst] 1]"
+  global_route -end_incremental
+}
 if {![design_is_routed -verbose]} {
   error "nets left unrouted after the ECO"
 }

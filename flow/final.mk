@@ -20,19 +20,21 @@ $(FLOW)/route/routed.spef: $(FLOW)/route/routed.odb
 	@test -f $@
 
 # setup, hold and electrical repair on the routed database, with an incremental route
-# A pin that the router finds without access (DRT-1231) is listed, and the stage runs again with
-# that pin's nets routed again, for at most three more rounds.
+# The stage routes again in its own session past each pin that the router finds without access
+# (DRT-1231), up to eight times (flow/eco.tcl). Should it still stop, every pin that its log names
+# is listed, and the stage runs again with those pins' nets routed again from the start, for at most
+# three more rounds.
 $(STAMPS)/eco.sum: $(FLOW)/route/routed.odb $(FLOW)/route/routed.spef flow/eco.tcl flow/eco_repair.tcl $(KIT_SCRIPTS) $(FLOW_SDC) FORCE
 	$(call stamp,)
 $(FLOW)/route/eco.odb: $(STAMPS)/eco.sum
 	rm -f $(FLOW)/route/eco_pins.txt
 	@for round in 1 2 3 4; do \
-	  $(OPENROAD) flow/eco.tcl > $(FLOW)/eco.log 2>&1 && exit 0; \
+	  ECO_LOG=$(FLOW)/eco.log $(OPENROAD) flow/eco.tcl > $(FLOW)/eco.log 2>&1 && exit 0; \
 	  cp $(FLOW)/eco.log $(FLOW)/eco_round$$round.log; \
-	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW)/eco.log | head -1); \
-	  if [ -z "$$pin" ] || [ $$round = 4 ]; then tail -20 $(FLOW)/eco.log; exit 1; fi; \
-	  echo "eco round $$round: $$pin without access"; \
-	  echo "$$pin" >> $(FLOW)/route/eco_pins.txt; \
+	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW)/eco.log); \
+	  if [ -z "$$pins" ] || [ $$round = 4 ]; then tail -20 $(FLOW)/eco.log; exit 1; fi; \
+	  echo "eco round $$round: without access: $$pins"; \
+	  printf '%s\n' "$$pins" >> $(FLOW)/route/eco_pins.txt; \
 	done
 
 # fill, netlists and extraction
