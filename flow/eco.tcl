@@ -12,16 +12,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set reports $out/reports
 set summary [open $reports/eco_timing.txt w]
-
-proc timing_summary {channel label} {
-  foreach scene [sta::scenes] {
-    foreach {check side} {setup max hold min} {
-      puts $channel [format "%s %s %s wns %.1f ps tns %.1f ps" $label $scene $check \
-        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
-    }
-  }
-  flush $channel
-}
+source flow/eco_repair.tcl
 
 # routed parasitics from the detailed-route stage
 foreach scene [sta::scenes] {
@@ -52,7 +43,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* SDFHx2* SDFHx
 # give, while every net still has its extracted parasitics: the resizer's later estimate times the
 # nets that it changed without wires, and read +0.5 ps where the routed result was -14.9 ps in run
 # 016, so a decision taken after it misses the gates that need it.
-source flow/eco_repair.tcl
 set skewed [gate_skew SS $gate_skew_buffer]
 
 # The session's slew limit is below the kit's 320 ps by eco_slew_margin, because the setup repair
@@ -184,28 +174,6 @@ dict for {name net} $neighbour_nets {
 }
 puts $summary "neighbours of changed cells [dict size $neighbours], their signal nets routed again [dict size $neighbour_nets]"
 
-proc destroy_wires {insts {reconnect 0}} {
-  set nets [dict create]
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        if {$reconnect} {
-          # a reconnection marks the net for the incremental global route
-          $iterm disconnect
-          $iterm connect $net
-        }
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  return [dict size $nets]
-}
 set listed {}
 if {[file exists $out/route/eco_pins.txt]} {
   set handle [open $out/route/eco_pins.txt]
@@ -231,66 +199,52 @@ puts $summary "cells added $added, removed $removed, resized $resized, swapped t
 flush $summary
 global_route -end_incremental
 
-# incremental detailed route
+write_db $out/route/eco_pre.odb
+close $summary
+
+# incremental detailed route, in sessions of its own (flow/eco_route.tcl)
 # The router takes each unchanged net's wiring as it stands, and a pin that such wiring reaches in a
 # routing window that holds none of the pin's access points stops it with DRT-1231 ("Pin ... does
 # not have access point"). Runs 031 and 032 stopped so on scan-enable and data pins of SDFHx1 flops
 # that no changed cell stands near, a different pin in each round, and routing the listed cell's
-# nets again from new guides carried the next round past it. The route is therefore tried again in
-# this session, up to eco_route_attempts times, each time with the nets of the cell named in the
-# log routed again; the repair is not run again. The log is the stage's own (ECO_LOG), since the
-# error that the router raises carries only its code. Make's rounds (route/eco_pins.txt) stay as
-# the outer fallback.
-# Vias land inside M1 pins, as in flow/droute.tcl, so that M1 keeps the cells' own shapes.
+# nets again from new guides carried the next round past it (run 033). Each attempt is a fresh
+# openroad session on the database just written, since a second detailed_route in one session
+# starts from the router's state of the first; the repair is not run again. A stopped attempt
+# lists its pin in route/eco_route_pins.txt, whose cells' nets the next attempt routes again, up to
+# eco_route_attempts attempts. Make's rounds (route/eco_pins.txt) stay as the outer fallback.
+# Each attempt takes at most eight threads, since the repair's session stays open beside it: the
+# router's peak of 37 GB at ten threads (run 032) with this session's 5 GB would come close to the
+# machine's 47 GB.
 set eco_route_attempts 8
-if {![info exists ::env(ECO_LOG)] || ![file exists $::env(ECO_LOG)]} {
-  error "ECO_LOG does not name this stage's log"
-}
+set eco_route_threads [expr {min([ord::thread_count], 8)}]
+set route_pins $out/route/eco_route_pins.txt
+file delete -force $route_pins
 for {set attempt 1} {1} {incr attempt} {
+  set log $out/eco_route_$attempt.log
   set started [clock seconds]
-  if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 \
-      -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1} message]} {
-    puts $summary "detailed route attempt $attempt routed in [expr {[clock seconds] - $started}] s"
+  set failed [catch {exec openroad -no_init -threads $eco_route_threads -exit flow/eco_route.tcl >& $log} message]
+  set handle [open $reports/eco_timing.txt a]
+  if {!$failed} {
+    puts $handle "detailed route attempt $attempt routed in [expr {[clock seconds] - $started}] s"
+    close $handle
     break
   }
-  set handle [open $::env(ECO_LOG)]
-  set found [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {$message ne "DRT-1231" || [llength $found] < 2 * $attempt} {
-    error "detailed route attempt $attempt stopped ($message) with no new pin without access in $::env(ECO_LOG)"
+  set handle_log [open $log]
+  set found [regexp -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $handle_log]]
+  close $handle_log
+  if {$found eq ""} {
+    close $handle
+    error "detailed route attempt $attempt failed with no pin without access, see $log"
   }
-  set pin [lindex $found end]
-  puts $summary "detailed route attempt $attempt stopped after [expr {[clock seconds] - $started}] s: $pin without access"
-  flush $summary
+  set pin [lindex $found 1]
+  puts $handle "detailed route attempt $attempt stopped after [expr {[clock seconds] - $started}] s: $pin without access"
+  close $handle
+  # the make rule's rounds read this log
+  puts "eco route attempt $attempt: \[ERROR DRT-1231\] Pin $pin does not have access point"
   if {$attempt == $eco_route_attempts} {
     error "detailed route stopped $attempt times on pins without access"
   }
-  set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
-  if {$inst eq "NULL"} {
-    error "no cell for the pin $pin"
-  }
-  global_route -start_incremental
-  puts $summary "  nets of [$inst getName] routed again: [destroy_wires [list $inst] 1]"
-  global_route -end_incremental
+  set handle [open $route_pins a]
+  puts $handle $pin
+  close $handle
 }
-if {![design_is_routed -verbose]} {
-  error "nets left unrouted after the ECO"
-}
-
-write_db $out/route/eco.odb
-
-# extraction and timing, each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/route/eco.spef
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $out/route/eco.spef
-}
-timing_summary $summary after
-foreach scene [sta::scenes] {
-  report_checks -path_delay max -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco_setup_$scene.txt
-  report_checks -path_delay min -scenes $scene -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco_hold_$scene.txt
-}
-unset_case_analysis [get_ports scan_en]
-timing_summary $summary "scan enable free"
-close $summary

@@ -1,5 +1,6 @@
 # Repairs of the ECO on the routed database, beyond the resizer's own: settings and procedures
-# Only flow/eco.tcl reads this file, so a change here reruns the ECO and the stages after it.
+# Only flow/eco.tcl and flow/eco_route.tcl read this file, so a change here reruns the ECO and the
+# stages after it.
 
 # slew margin in percent of the kit's limit, setup margin in ps
 set eco_slew_margin 20
@@ -220,4 +221,40 @@ proc far_loads {report buffer_cell} {
       $name [llength $loads] $distance $buffer $cx $cy]
   }
   return $inserted
+}
+
+# setup and hold at each scene, one line each
+proc timing_summary {channel label} {
+  foreach scene [sta::scenes] {
+    foreach {check side} {setup max hold min} {
+      puts $channel [format "%s %s %s wns %.1f ps tns %.1f ps" $label $scene $check \
+        [expr {[sta::worst_slack_scene $scene $side] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
+    }
+  }
+  flush $channel
+}
+
+# nets of the given cells lose their wires, to be routed again from new guides; with reconnect, each
+# net is marked for the incremental global route
+proc destroy_wires {insts {reconnect 0}} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        if {$reconnect} {
+          # a reconnection marks the net for the incremental global route
+          $iterm disconnect
+          $iterm connect $net
+        }
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $nets]
 }

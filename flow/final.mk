@@ -20,11 +20,11 @@ $(FLOW)/route/routed.spef: $(FLOW)/route/routed.odb
 	@test -f $@
 
 # setup, hold and electrical repair on the routed database, with an incremental route
-# The stage routes again in its own session past each pin that the router finds without access
-# (DRT-1231), up to eight times (flow/eco.tcl). Should it still stop, every pin that its log names
-# is listed, and the stage runs again with those pins' nets routed again from the start, for at most
-# three more rounds.
-$(STAMPS)/eco.sum: $(FLOW)/route/routed.odb $(FLOW)/route/routed.spef flow/eco.tcl flow/eco_repair.tcl $(KIT_SCRIPTS) $(FLOW_SDC) FORCE
+# The route runs in sessions of its own, up to eight, each past the pins without access (DRT-1231)
+# that the ones before it stopped on (flow/eco.tcl, flow/eco_route.tcl). Should the stage still
+# stop, every pin that its log names is listed, and the stage runs again with those pins' nets
+# routed again from the repair on, for at most three more rounds.
+$(STAMPS)/eco.sum: $(FLOW)/route/routed.odb $(FLOW)/route/routed.spef flow/eco.tcl flow/eco_route.tcl flow/eco_repair.tcl $(KIT_SCRIPTS) $(FLOW_SDC) FORCE
 	$(call stamp,)
 $(FLOW)/route/eco.odb: $(STAMPS)/eco.sum
 	rm -f $(FLOW)/route/eco_pins.txt
