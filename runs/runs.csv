@@ -31,3 +31,4 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,placed_cells,note
 030,hold_buffers,c356054 with the clock tree stage of f198cbb,clock tree and global route on run 027 placement,-42.3 at global route (+0.7 at the tree),,+8.9 at FF (tree); -15.4 at FF (global route),0,not run,,77076 at the clock tree,hold cells 859 against 4676 (scan inputs 96 against 2398); utilization 52.0% at the tree against 52.8%; port registers 40.1 ps from the mean
 031,first_clean_run,42e58d8,make signoff from a clean checkout; stopped in the fourth ECO round,-45.7 at detailed route,-3713.1 at detailed route,+1.5 at SS; -10.0 at FF (detailed route),0,0 router violations,,76566 at the clock tree,hold buffers 843 at the tree; utilization 51.9% at the tree; ECO stopped three rounds on a scan-enable pin without access (DRT-1231)
 032,second_clean_run,752248b,make signoff from a clean checkout; in its ECO when recorded,-34.6 at detailed route,-3420.5 at detailed route,-16.4 at SS; -10.6 at FF (detailed route),0,0 router violations,,76614 at the clock tree,hold buffers 891 at the tree; utilization 51.9% at the tree; ECO round 1 stopped on a scan-enable pin without access despite the neighbour reroute
+033,eco_pin_access,752248b (scratch sessions on run 032's routed database),ECO detailed route from the database written after its incremental global route,,,,,,,,the stop on u_ingress.g_body[3].body_high[73]_reg/SE (DRT-1231) repeats from the saved database; -min_access_points 8 and a second route in one session do not help; a fresh session per attempt kept (cc86f5a)
