@@ -417,7 +417,75 @@ The requirements estimate about 50,000 placed cells, 24,000 of them in the build
      - 13,671
      -
 
-``make size-breakdown`` gives these figures from the final database (``scripts/size_breakdown.py``). Registers, clock gates and macros are assigned by their hierarchical names. A cell without a unit in its name takes the unit that most of its loads have, nearest first, or the unit of its drivers where no load has one, so logic between two units is counted with the unit whose registers it feeds. Hold buffers are classed by the endpoint at the end of their chain, as the clock tree stage reports them, and the ECO's hold and repair buffers are told apart by the ECO's input database. The script fails if more than 1 in 2,000 placed cells are left without a unit. The release 1.1 changes remove 224 registers of the start masks and most of the hold buffers (runs 028 and 030), and its breakdown replaces this one once it is built.
+``make size-breakdown`` gives these figures from the final database (``scripts/size_breakdown.py``). Registers, clock gates and macros are assigned by their hierarchical names. A cell without a unit in its name takes the unit that most of its loads have, nearest first, or the unit of its drivers where no load has one, so logic between two units is counted with the unit whose registers it feeds. Hold buffers are classed by the endpoint at the end of their chain, as the clock tree stage reports them, and the ECO's hold and repair buffers are told apart by the ECO's input database. The script fails if more than 1 in 2,000 placed cells are left without a unit. The release 1.1 changes remove 224 registers of the start masks and most of the hold buffers (runs 028 and 030). The first clean run of release 1.1's flow to reach a final database (run 034, not signed off: its A0 misses setup at SS by 6.6 ps) places 77,191 cells, 4,594 fewer than release 1.0, and fills 52.0% of the core. The units' own logic is 63,170 cells. The hold buffers of the clock tree stage and the ECO together fall from 5,266 to 1,183.
+
+.. list-table:: Placed cells of release 1.1's candidate (run 034)
+   :header-rows: 1
+
+   * - part
+     - cells
+     - area (um2)
+     - content
+   * - builder lanes, four
+     - 26,655
+     - 4,718
+     - 6,424 to 7,134 a lane; with their dispatch and egress shares 8,986 to 9,720
+   * - egress, four ports
+     - 10,097
+     - 1,464
+     - 2,522 to 2,526 a port, with the start rule's wait flags and tags
+   * - dispatch
+     - 283
+     - 49
+     - 36 to 61 a lane and 87 shared
+   * - session context
+     - 17,461
+     - 3,260
+     - banks 6,610, tracking 3,455, loops 1,780, lost-message record and table access 5,616
+   * - ingress
+     - 5,042
+     - 1,289
+     -
+   * - destination expansion
+     - 914
+     - 137
+     -
+   * - control and register port
+     - 1,566
+     - 273
+     - control 1,398, register port 162, reset synchronizers 6
+   * - feed stages
+     - 1,152
+     - 239
+     -
+   * - clock tree
+     - 2,274
+     - 587
+     - 1,533 clock-gate clones, 721 buffers, 20 SRAM clock buffers and repeaters
+   * - hold buffers of the clock tree stage
+     - 907
+     - 89
+     - 661 on logic, 130 on register data inputs, 116 on scan inputs
+   * - ECO
+     - 549
+     - 59
+     - 200 clock-gate skew buffers; 276 hold buffers (175 logic, 64 scan inputs, 37 data inputs); 54 far-load buffers; 19 repair buffers
+   * - timing repair
+     - 6,096
+     - 635
+     - 5,388 from placement, 684 for slew, capacitance and fanout, 24 for setup
+   * - port buffers
+     - 1,757
+     - 129
+     -
+   * - spares
+     - 2,438
+     - 343
+     - 46 clusters with their tie cells
+   * - total
+     - 77,191
+     - 13,271
+     -
 
 Floorplan
 ---------

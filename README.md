@@ -10,7 +10,19 @@ The ports, registers and message format are given in the Interface document, the
 
 ## Status
 
-Release 1.1 is in progress and not yet built or signed off. Its RTL changes the start rule (commit `63be1ae`, `runs/028_start_rule.rst`): a session's first beat now enters its port buffer at once and waits there, with `eg{p}_valid` low, until the session's previous first beat has left another port. The testbench's new chained-session streams and the reference model's worst streams, which took release 1.0's RTL to 30 cycles, now give 10 cycles, and the goal `bench_report_latency_chained_cycles` of the locked limits is met in the bench on the A0 and B RTL, with full coverage and every drawn mutant caught. The clock tree stage now moves register leaves onto the gate tree, stitches the scan chains again along the built tree and lets hold repair use the kit's delay cells (`runs/030_hold_buffers.rst`). In the clean runs of the release 1.1 flow (runs 031 and 032) the hold buffers after the tree fell from 4,676 to 891, the placed cells after the tree from 81,021 to 76,614 and the utilization after the tree from 52.8% to 51.9%, and detailed routing took 44 minutes with no violation. Both runs stopped in the ECO's incremental route on a scan-enable pin without an access point (DRT-1231), so the final database, B0 and the sign-off runs of release 1.1 are still to come. Release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029): the route repeats at a fixed thread count on one machine, but not across machines.
+Release 1.1 is in progress and not signed off; release 1.0 stays the latest release. Release 1.1's RTL changes the start rule (commit `63be1ae`, `runs/028_start_rule.rst`). A session's first beat now enters its port buffer at once and waits there, with `eg{p}_valid` low, until the session's previous first beat has left another port. The testbench's chained-session streams and the reference model's worst streams took release 1.0's RTL to 30 cycles. They now give 10 cycles, and the goal `bench_report_latency_chained_cycles` of the locked limits is met in the bench on the A0 and B RTL, with full coverage and every drawn mutant caught.
+
+The release 1.1 flow changes two stages:
+- The clock tree stage moves register leaves onto the gate tree, stitches the scan chains again along the built tree, starts and ends each chain near the mean clock arrival, and lets hold repair use the kit's delay cells (`runs/030_hold_buffers.rst`, `e47a999`).
+- The ECO's incremental route runs in sessions of its own, each past the pins without access that stopped the one before (DRT-1231; `cc86f5a`, `runs/033_eco_pin_access.rst`). Runs 031 and 032 had stopped on such pins.
+
+Run 034 (`runs/034_release_candidate.rst`) is the first clean-checkout `make signoff` of that flow to pass the ECO (commit `84f052d`):
+- Placed cells: 77,191 on the final database, against 81,785.
+- Utilization: 52.0%, against 53.0%.
+- Hold buffers: 1,183, against 5,266.
+- Port registers: within 39.2 ps of the mean clock arrival at SS in the flow's timing, against a limit of 44.4.
+
+Its final A0 misses setup at SS by 6.6 ps in the flow's timing, on two endpoints of the start rule's `wait_start` registers fed from `eg2_ready`, and hold at FF by 2.0 ps on one feed input. Release 1.1 therefore has no `--release` run. Release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029): the route repeats at a fixed thread count on one machine, but not across machines.
 
 Release 1.0 is commit `c356054`. Run 027 (`runs/027_release.rst`) is one `make signoff THREADS=10 SIGNOFF_RECORD=--record` on a clean checkout of that commit with an empty `build/` and an empty `HOME`, not stopped or resumed, followed by `signoff run --release` on the same build for each revision. It ended:
 
@@ -57,7 +69,9 @@ Open, each with its cause in `runs/` or `signoff/pending`:
 - the placed-cell count against the size estimate of about 50,000;
 - A0's routes: runs 022, 025 and 027 routed alike, and run 023, from the same thread count, did not; the cause was not found;
 - one mutant in `erg_expand.sv` that no start state used by the sign-off command can show (`runs/rtl_freeze.rst`);
-- port skew at SS passes with 0.4 ps of room (44.0 ps against 44.4 on A0 and B0), at `u_egress.g_port[1].g_active.read_pointer_reg`, whose place in the clock tree decides it.
+- in release 1.0, port skew at SS passes with 0.4 ps of room (44.0 ps against 44.4 on A0 and B0), at `u_egress.g_port[1].g_active.read_pointer_reg`, whose place in the clock tree decides it;
+- release 1.1 itself (run 034): A0's setup at SS (-6.6 ps on `eg2_ready` into the start rule's `wait_start` registers of egress port 0, clocked 20.9 ps before the mean) and hold at FF (-2.0 ps on `feed_in[269]`) in the flow's timing after the final stage. The ECO's incremental route lost 62 ps of setup against its repair's estimate, mostly on a far-load buffer with 106 loads whose net the repair timed without wires. After that come the sign-off and `--release` runs of A0 and B0 from one clean run;
+- the ECO's route still stops on SDFHx1 data and scan pins that its wiring reaches away from their access points (three attempts in run 034, each about 7 to 29 minutes), and the cause in the router is not settled (`runs/033_eco_pin_access.rst`).
 
 ## Tools
 
