@@ -3,7 +3,15 @@ source flow/platform.tcl
 source flow/settings.tcl
 set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 
-read_db $out/route/routed.odb
+# The first pass starts from the detailed route. The make rule runs a second pass (ECO_PASS=2) on the
+# first pass's routed database and its extracted parasitics where the first pass's route left a
+# setup or hold miss: in run 034 the route took setup at SS from the repair's estimate of +20.1 ps
+# to -42.2 ps, mostly on a far-load buffer whose new net the repair had timed without wires, and
+# left -2.0 ps of hold at FF. A second repair on that database added 55 cells and resized 12
+# (run 035).
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set start_db [dict get {1 routed 2 eco} $pass]
+read_db $out/route/$start_db.odb
 set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -11,12 +19,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set reports $out/reports
-set summary [open $reports/eco_timing.txt w]
+set summary [open $reports/eco_timing.txt [expr {$pass == 1 ? "w" : "a"}]]
+if {$pass == 2} {
+  puts $summary "second pass, on the first pass's routed database"
+}
 source flow/eco_repair.tcl
 
 # routed parasitics from the detailed-route stage
 foreach scene [sta::scenes] {
-  read_spef -corner $scene $out/route/routed.spef
+  read_spef -corner $scene $out/route/$start_db.spef
 }
 
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks
@@ -220,7 +231,7 @@ set eco_route_threads [expr {min([ord::thread_count], 8)}]
 set route_pins $out/route/eco_route_pins.txt
 file delete -force $route_pins
 for {set attempt 1} {1} {incr attempt} {
-  set log $out/eco_route_$attempt.log
+  set log $out/eco_route_pass${pass}_$attempt.log
   set started [clock seconds]
   set failed [catch {exec openroad -no_init -threads $eco_route_threads -exit flow/eco_route.tcl >& $log} message]
   set handle [open $reports/eco_timing.txt a]

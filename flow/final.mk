@@ -21,20 +21,27 @@ $(FLOW)/route/routed.spef: $(FLOW)/route/routed.odb
 
 # setup, hold and electrical repair on the routed database, with an incremental route
 # The route runs in sessions of its own, up to eight, each past the pins without access (DRT-1231)
-# that the ones before it stopped on (flow/eco.tcl, flow/eco_route.tcl). Should the stage still
-# stop, every pin that its log names is listed, and the stage runs again with those pins' nets
-# routed again from the repair on, for at most three more rounds.
+# that the ones before it stopped on (flow/eco.tcl, flow/eco_route.tcl). Should a pass still stop,
+# every pin that its log names is listed, and the pass runs again with those pins' nets routed
+# again from the repair on, for at most three more rounds. Where the first pass's route leaves a
+# setup or hold miss at either corner, a second pass repairs its routed database (ECO_PASS=2).
 $(STAMPS)/eco.sum: $(FLOW)/route/routed.odb $(FLOW)/route/routed.spef flow/eco.tcl flow/eco_route.tcl flow/eco_repair.tcl $(KIT_SCRIPTS) $(FLOW_SDC) FORCE
 	$(call stamp,)
 $(FLOW)/route/eco.odb: $(STAMPS)/eco.sum
-	rm -f $(FLOW)/route/eco_pins.txt
-	@for round in 1 2 3 4; do \
-	  ECO_LOG=$(FLOW)/eco.log $(OPENROAD) flow/eco.tcl > $(FLOW)/eco.log 2>&1 && exit 0; \
-	  cp $(FLOW)/eco.log $(FLOW)/eco_round$$round.log; \
-	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW)/eco.log); \
-	  if [ -z "$$pins" ] || [ $$round = 4 ]; then tail -20 $(FLOW)/eco.log; exit 1; fi; \
-	  echo "eco round $$round: without access: $$pins"; \
-	  printf '%s\n' "$$pins" >> $(FLOW)/route/eco_pins.txt; \
+	@for pass in 1 2; do \
+	  if [ $$pass = 2 ] && ! awk '/^after .* wns/ { if ($$5 < 0) miss = 1 } END { exit !miss }' $(FLOW)/reports/eco_timing.txt; then \
+	    exit 0; \
+	  fi; \
+	  rm -f $(FLOW)/route/eco_pins.txt; \
+	  log=$(FLOW)/eco$$( [ $$pass = 2 ] && echo _pass2 ).log; \
+	  for round in 1 2 3 4; do \
+	    if ECO_PASS=$$pass $(OPENROAD) flow/eco.tcl > $$log 2>&1; then break; fi; \
+	    cp $$log $(FLOW)/eco_pass$${pass}_round$$round.log; \
+	    pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	    if [ -z "$$pins" ] || [ $$round = 4 ]; then tail -20 $$log; exit 1; fi; \
+	    echo "eco pass $$pass round $$round: without access: $$pins"; \
+	    printf '%s\n' "$$pins" >> $(FLOW)/route/eco_pins.txt; \
+	  done; \
 	done
 
 # fill, netlists and extraction
