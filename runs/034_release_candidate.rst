@@ -1,9 +1,24 @@
 Run 034: release 1.1 candidate, clean-checkout run of A0 and B0
 ===============================================================
 
-This run is ``make signoff THREADS=10 SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record`` on a clean clone of commit ``84f052d``. It started with an empty ``build/`` and an empty ``HOME`` at 00:53 and was not stopped or resumed. No commit came into its checkout while it ran. It is the first run of the release 1.1 flow to pass the ECO. Its final A0 misses setup at SS and hold at FF in the flow's own timing, so it is not release 1.1. This record was written while B0 was being routed, and what came after is added at its end.
+This run is ``make signoff THREADS=10 SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record`` on a clean clone of commit ``84f052d``. It started with an empty ``build/`` and an empty ``HOME`` at 00:53 and was not stopped or resumed. No commit came into its checkout while it ran. It is the first run of the release 1.1 flow to pass the ECO. It ended after 228 minutes with exit status 2, because both sign-off runs failed on slack: A0 and B0 miss setup at SS by about 7 ps and hold at FF by about 2 ps. It is therefore not release 1.1, and no ``--release`` run was made.
 
 A first start of the same flow files (``e47a999``, whose ECO still retried in one session) was given ``SIGNOFF_RECORD="--record --release"``. The sign-off command refuses that pair (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, seen in a 90-second trial on run 027's build). That start was therefore stopped in its detailed route and this run started in its place. Its clock tree and global route reports are this run's to the last digit.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF FAIL erg (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL erg_b0 (not signed off): 27 passed; failed: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The failed items::
+
+    erg     setup/func/SS: -0.007243 ns, eg2_ready to u_egress.g_port[0].g_active.g_entry[1].wait_start_reg/D; 2 of 39427 endpoints miss
+    erg     hold/func/FF and hold/shift/FF: -0.002142 ns, feed_in[269] to u_feed_stage1.q[269]_reg/D; 2 of 39350 endpoints miss
+    erg_b0  setup/func/SS: -0.007323 ns, the same path; hold/func/FF and hold/shift/FF: -0.0024 ns, the same path
+    erg_b0  slew/func/SS and slew/shift/SS: spare_status_nor2_6/B 0.3298 ns (at most 0.32), on the status flag's re-tied spares
 
 Flow
 ----
@@ -71,7 +86,33 @@ Repeatability
 
 No earlier run of commit ``84f052d`` exists. The stopped first start (``e47a999``) had the same files for every stage up to the ECO, and its clock tree and global route reports are this run's to the last digit. Its detailed route was stopped, so nothing later can be compared.
 
+Sign-off figures
+----------------
+
+================================  =========================  =========================  =========================
+figure                            A0, run 027 (1.0)          A0, run 034                B0, run 034
+================================  =========================  =========================  =========================
+setup at SS, TT, FF               +18.7, +109.9, +164.4 ps   -7.2, +108.3, +163.9 ps    -7.3, +108.5, +163.7 ps
+hold at SS, TT, FF                +10.5, +12.4, +5.0 ps      +0.6, +1.9, -2.1 ps        +0.6, +2.1, -2.4 ps
+shift setup at SS                 +5.51 ns                   +5.51 ns                   +5.51 ns
+port skew at SS (limit 44.4)      44.0 ps                    39.2 ps                    39.2 ps
+clock slew at TT (limit 60)       57.2 ps                    59.8 ps                    59.8 ps
+placed cells, utilization         81,785, 53.0%              77,191, 52.0%              77,191, 52.0%
+wire, router and DRC markers      903,517 um, 0, 0           918,076 um, 0, 0           918,569 um, 0, 0
+power, IR drop (estimates)        106.3 mW, 1.60%            103.9 mW, 2.14%            103.9 mW, 2.14%
+bench: rate, latency              4.535, 10 idle, 11 rated   4.500, 10 idle, 10 rated   the same on the B bench
+bench: chained-session latency    not measured               10 cycles (goal 11)        the same
+gatesim, coverage, mutants        24/24, 100%, 100%          24/24, 100%, 100%          24/24, 100%, 100%
+================================  =========================  =========================  =========================
+
+The worst setup path at SS runs from the input ``eg2_ready`` (input delay 445 ps after the launch reference, ``u_ingress.slot_expected[11]_reg``) through ten SLVT cells into ``u_egress.g_port[0].g_active.g_entry[1].wait_start_reg``. The worst hold path at FF runs from ``feed_in[269]`` through one ``BUFx2`` into ``u_feed_stage1.q[269]_reg``. Both are the same in B0. The clock slew at TT rose from 57.2 to 59.8 ps against the limit of 60, and the IR drop from 1.60% to 2.14% against 2.5%. Both pass with little room, and the cause of either rise was not looked into. B0's wrap loops keep +46.0 ps and more at SS on extracted parasitics in the flow's timing (``b0_loop_timing.txt``), and its STATUS read path +95.3 ps. B0's landing route took three rounds and left no VIA12 past its pin.
+
+Own scripts
+-----------
+
+Inside make: the target checks on A0 (11 of 11: utilization 52.0%, SLVT 1.9% and LVT 7.5%, spares 2.57% in 46 complete clusters with every core point within 24.0 um, carry nets 2.3 to 3.2 um) and on B0 (12 of 12); the floorplan and scan check (75 of 75); the four-state reset simulation on the synthesized, final and B0 netlists, with its bad input failing; scan shift through all 16 chains of A0 and of B0, with its bad input failing at the cut chain; ``make ir-estimate`` (1.50% on VDD, 1.15% on VSS); and the layout XOR of A0 and B0 (``XOR PASS: every front-end and in-cell layer is identical``).
+
 What this record does not show
 ------------------------------
 
-When this record was written, B0's route, both sign-off runs and the own scripts had not finished. No ``--release`` run was made, because A0 misses setup and hold in the flow's own timing. The SRAMs have only typical views, so every SRAM arc, the power and the IR drop are estimates.
+No ``--release`` run was made, since neither revision passes. The run's ``--record`` wrote its figures to ``runs/signoff.csv`` in its own checkout. That file was not committed, so the record stays release 1.0's. The SRAMs have only typical views, so every SRAM arc, the power and the IR drop are estimates. Of the sign-off command's path reports, only the worst setup path at SS and the worst hold path at FF were read.

@@ -22,7 +22,25 @@ Run 034 (`runs/034_release_candidate.rst`) is the first clean-checkout `make sig
 - Hold buffers: 1,183, against 5,266.
 - Port registers: within 39.2 ps of the mean clock arrival at SS in the flow's timing, against a limit of 44.4.
 
-Its final A0 misses setup at SS by 6.6 ps in the flow's timing, on two endpoints of the start rule's `wait_start` registers fed from `eg2_ready`, and hold at FF by 2.0 ps on one feed input. Release 1.1 therefore has no `--release` run. Release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029): the route repeats at a fixed thread count on one machine, but not across machines.
+Both of its sign-off runs fail, so release 1.1 has no `--release` run:
+
+    SIGNOFF FAIL erg (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL erg_b0 (not signed off): 27 passed; failed: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+- Setup at SS is -7.2 ps on A0 and -7.3 ps on B0, on two endpoints of the start rule's `wait_start` registers fed from `eg2_ready`.
+- Hold at FF is -2.1 ps on A0 and -2.4 ps on B0, on one feed input.
+- B0 also has one slew pin at 329.8 ps against 320, on the status flag's re-tied spares.
+- Every other check passed: port skew 39.2 ps, clock slew 59.8 ps at TT against 60, DRC, LVS, routing, gatesim, coverage and mutants, the chained-session latency of 10 cycles, every own script and the layout XOR.
+
+The route repeats at a fixed thread count on one machine, but not across machines. Release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029). Run 034's clock tree and global route repeated a stopped start of the same stage files to the last digit. The room that run 034 leaves for a different route on the targets near their limits:
+
+| target | limit | run 034 | room |
+|---|---|---|---|
+| utilization | 52% within one point | 52.0% | one point either way; run 029's other route moved release 1.0 by 0.02 points |
+| port skew at SS | 44.4 ps | 39.2 ps (A0 and B0) | 5.2 ps; run 029's other route moved release 1.0 by 3.5 ps |
+| hold at FF | slack 0 | -2.1 ps (A0), -2.4 ps (B0) | none: missed |
+| clock slew at TT | 60 ps | 59.8 ps | 0.2 ps |
+| B0 wrap loops, setup at SS | slack 0 | +46.0 ps and more (flow's timing) | about 46 ps |
 
 Release 1.0 is commit `c356054`. Run 027 (`runs/027_release.rst`) is one `make signoff THREADS=10 SIGNOFF_RECORD=--record` on a clean checkout of that commit with an empty `build/` and an empty `HOME`, not stopped or resumed, followed by `signoff run --release` on the same build for each revision. It ended:
 
@@ -70,7 +88,7 @@ Open, each with its cause in `runs/` or `signoff/pending`:
 - A0's routes: runs 022, 025 and 027 routed alike, and run 023, from the same thread count, did not; the cause was not found;
 - one mutant in `erg_expand.sv` that no start state used by the sign-off command can show (`runs/rtl_freeze.rst`);
 - in release 1.0, port skew at SS passes with 0.4 ps of room (44.0 ps against 44.4 on A0 and B0), at `u_egress.g_port[1].g_active.read_pointer_reg`, whose place in the clock tree decides it;
-- release 1.1 itself (run 034): A0's setup at SS (-6.6 ps on `eg2_ready` into the start rule's `wait_start` registers of egress port 0, clocked 20.9 ps before the mean) and hold at FF (-2.0 ps on `feed_in[269]`) in the flow's timing after the final stage. The ECO's incremental route lost 62 ps of setup against its repair's estimate, mostly on a far-load buffer with 106 loads whose net the repair timed without wires. The ECO now repairs the first pass's routed database in a second pass where its route leaves a miss (run 035: 55 cells added and 12 resized, with the repair's estimate back at +20.5 ps; that pass's route is not yet tried to its end). After that come the sign-off and `--release` runs of A0 and B0 from one clean run;
+- release 1.1 itself (run 034): setup at SS (-7.2 ps on A0 from `eg2_ready` into the start rule's `wait_start` registers of egress port 0, clocked 20.9 ps before the mean), hold at FF (-2.1 ps on `feed_in[269]`) and, on B0, one slew pin of the status flag's spares (329.8 ps against 320). The ECO's incremental route lost 62 ps of setup against its repair's estimate, mostly on a far-load buffer with 106 loads whose net the repair timed without wires. The ECO now repairs the first pass's routed database in a second pass where its route leaves a miss (run 035: 55 cells added and 12 resized, with the repair's estimate back at +20.5 ps; that pass's route is not yet tried to its end). After that come the sign-off and `--release` runs of A0 and B0 from one clean run;
 - the ECO's route still stops on SDFHx1 data and scan pins that its wiring reaches away from their access points (three attempts in run 034, each about 7 to 29 minutes), and the cause in the router is not settled (`runs/033_eco_pin_access.rst`).
 
 ## Tools
