@@ -34,3 +34,4 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,placed_cells,note
 033,eco_pin_access,752248b (scratch sessions on run 032's routed database),ECO detailed route from the database written after its incremental global route,,,,,,,,the stop on u_ingress.g_body[3].body_high[73]_reg/SE (DRT-1231) repeats from the saved database; -min_access_points 8 and a second route in one session do not help; a fresh session per attempt kept (cc86f5a)
 034,release_candidate,84f052d,make signoff from a clean checkout; exit status 2: SIGNOFF FAIL erg (slack) and erg_b0 (slack and electrical),-6.6 at SS after the final stage (-42.2 after the ECO route),-10.8 after the final stage,+1.3 at SS; -2.0 at FF (final stage),0,0 router violations,13271,77191,utilization 52.0%; hold buffers 907 at the tree and 276 in the ECO; ECO route passed in its fourth session after three stops on pins without access; two setup endpoints on eg2_ready into wait_start registers
 035,eco_second_pass,bc7a2ba (scratch folder on run 034's ECO database),second ECO pass with its route and the final stage,-10.0 at SS after the final stage (-9.7 after the route),-16.2 after the final stage,+7.5 at SS; +7.6 at FF,0,0 router violations,,,55 cells added and 12 resized; route passed in its second session after one stop on u_reg_port.reg_ack_reg/SE; hold closed; two setup endpoints on eg2_ready into wait_start registers remain
+036,register_skew,bc7a2ba with an uncommitted register_skew step (scratch folder on run 035's database),second ECO pass with useful skew on seven wait_start registers; route only,-12.7 at SS after the route,-54.1 after the route,+9.4 at SS; +6.6 at FF,0,0 router violations,,,capture clock 23.0 ps later on the worst register but a hold buffer on eg1_ready added 36.1 ps to its path; step not committed

@@ -88,7 +88,7 @@ Open, each with its cause in `runs/` or `signoff/pending`:
 - A0's routes: runs 022, 025 and 027 routed alike, and run 023, from the same thread count, did not; the cause was not found;
 - one mutant in `erg_expand.sv` that no start state used by the sign-off command can show (`runs/rtl_freeze.rst`);
 - in release 1.0, port skew at SS passes with 0.4 ps of room (44.0 ps against 44.4 on A0 and B0), at `u_egress.g_port[1].g_active.read_pointer_reg`, whose place in the clock tree decides it;
-- release 1.1 itself (run 034): setup at SS (-7.2 ps on A0 from `eg2_ready` into the start rule's `wait_start` registers of egress port 0, clocked 20.9 ps before the mean), hold at FF (-2.1 ps on `feed_in[269]`) and, on B0, one slew pin of the status flag's spares (329.8 ps against 320). The ECO's incremental route lost 62 ps of setup against its repair's estimate, mostly on a far-load buffer with 106 loads whose net the repair timed without wires. The ECO now repairs the first pass's routed database in a second pass where its route leaves a miss. On run 034's database (run 035) that pass added 55 cells, routed in its second session, and after the final stage closed hold (+7.5 ps at SS and FF) but left setup at SS at -10.0 ps on the same two `wait_start` endpoints, whose cells are all SLVT already. Clocking those registers later within the port room, or a shorter path from `eg{p}_ready`, is still to be tried, and after that come the sign-off and `--release` runs of A0 and B0 from one clean run;
+- release 1.1 itself (run 034): setup at SS (-7.2 ps on A0 from `eg2_ready` into the start rule's `wait_start` registers of egress port 0, clocked 20.9 ps before the mean), hold at FF (-2.1 ps on `feed_in[269]`) and, on B0, one slew pin of the status flag's spares (329.8 ps against 320). The ECO's incremental route lost 62 ps of setup against its repair's estimate, mostly on a far-load buffer with 106 loads whose net the repair timed without wires. The ECO now repairs the first pass's routed database in a second pass where its route leaves a miss. On run 034's database (run 035) that pass added 55 cells, routed in its second session, and after the final stage closed hold (+7.5 ps at SS and FF) but left setup at SS at -10.0 ps on the same two `wait_start` endpoints, whose cells are all SLVT already. Clocking those registers later within the port room moved the worst one's clock by 23 ps, but the same repair's hold pass then put a buffer on the input `eg1_ready` that cost 36 ps on its path, so the step was not kept (run 036). Keeping hold delay off shared input nets, or a shorter path from `eg{p}_ready`, comes next, and after that the sign-off and `--release` runs of A0 and B0 from one clean run;
 - the ECO's route still stops on SDFHx1 data and scan pins that its wiring reaches away from their access points (three attempts in run 034, each about 7 to 29 minutes), and the cause in the router is not settled (`runs/033_eco_pin_access.rst`).
 
 ## Tools
