@@ -55,6 +55,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* SDFHx2* SDFHx
 # nets that it changed without wires, and read +0.5 ps where the routed result was -14.9 ps in run
 # 016, so a decision taken after it misses the gates that need it.
 set skewed [gate_skew SS $gate_skew_buffer]
+set register_skewed [register_skew SS $gate_skew_buffer]
 
 # The session's slew limit is below the kit's 320 ps by eco_slew_margin, because the setup repair
 # later swaps loads to a faster flavour with a larger pin capacitance: in run 016 that took 22 pins
@@ -66,17 +67,27 @@ set skewed [gate_skew SS $gate_skew_buffer]
 # covers the same optimism of the resizer's estimate.
 set_max_transition [expr {320.0 * (100 - $eco_slew_margin) / 100}] [current_design]
 set far [far_loads $reports/eco_slew_before.txt $far_load_buffer]
-puts $summary "clock gates delayed by [llength $skewed] buffers, [llength $far] buffers at far loads"
+puts $summary "clock gates delayed by [llength $skewed] buffers, registers by [llength $register_skewed], [llength $far] buffers at far loads"
 repair_design -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
 repair_design -verbose
 timing_summary $summary repaired
 
 # hold, then the shift paths into the scan inputs with the scan enable free
+# The resizer puts a hold buffer on the first net of the path whose loads have setup slack for the
+# buffer's delay as it estimates it, so a shared input net is often chosen. In run 036 a BUFx2 on
+# eg1_ready, for one register's hold, added 36.1 ps to that input's worst setup path against the
+# estimate's room, and setup at SS went from -9.7 to -12.7 ps after the route. Each hold repair
+# therefore first asks for eco_hold_setup_margin of setup slack beyond the buffer's delay, which
+# moves the buffer down the path to a net that only short paths share, and a second repair without
+# it takes what the first left.
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $shift_hold_margin -setup_margin $eco_hold_setup_margin -verbose
 repair_timing -hold -hold_margin $shift_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
+timing_summary $summary held
 
 # legalize the new and resized cells around the placed ones
 # Cells that the repair left alone are locked, so that only new and resized cells move. A site of

@@ -5,6 +5,8 @@
 # slew margin in percent of the kit's limit, setup margin in ps
 set eco_slew_margin 20
 set eco_setup_margin 20
+# setup slack in ps that the first hold repair keeps beyond each buffer's estimated delay
+set eco_hold_setup_margin 40
 
 # clock gates clocked later, and buffers at far loads; times in ps, distances in um
 set gate_skew_buffer BUFx4f_ASAP7_75t_R
@@ -257,4 +259,66 @@ proc destroy_wires {insts {reconnect 0}} {
     }
   }
   return [dict size $nets]
+}
+
+# Useful skew on registers that an input reaches short of its budget
+#
+# An input's budget counts from the mean clock arrival, so a register clocked before the mean loses
+# the difference on its paths from the port. In run 034 the start rule's wait_start registers of
+# egress port 0 were clocked 20.9 ps before the mean and missed setup at SS by 7.2 ps from
+# eg2_ready, on a path of SLVT cells that no sizing could shorten (run 035). Each register whose
+# worst setup path starts at an input port and falls short of register_skew_margin is therefore
+# clocked later through one buffer ahead of its clock pin, where its own paths keep
+# register_skew_reserve, its hold paths at FF keep register_skew_hold after the buffer's delay,
+# and it stays within the port room of the mean. It returns the buffers.
+set register_skew_margin 10
+set register_skew_reserve 40
+set register_skew_hold 10
+proc register_skew {scene buffer_cell} {
+  global register_skew_margin register_skew_reserve register_skew_hold gate_skew_port_room gate_skew_stage_delay
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [::clock_arrival::measure clk_core] clock pins means
+  set latencies [dict create]
+  dict for {pin corners} $pins {
+    dict set latencies [get_full_name $pin] $corners
+  }
+  # the candidates are taken before any buffer goes in, since an insertion updates the timing
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $register_skew_margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
+    if {![get_property [get_property $path startpoint] is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDF* [get_property $cell ref_name]]} continue
+    lappend candidates [list $cell [get_property $path slack]]
+  }
+  set inserted {}
+  foreach candidate $candidates {
+    lassign $candidate cell slack
+    set name [get_full_name $cell]
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name==D"]
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    set given [worst_slack_from $scene $clock_pin]
+    set above [expr {[latest_above_mean $latencies $means [list $clock_pin]] + $gate_skew_stage_delay}]
+    set hold_paths [find_timing_paths -path_delay min -scenes FF -to $pin -group_path_count 1]
+    set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : 1000.0}]
+    # a buffer and its wire add about 20 ps at the slow corner
+    if {$above > $gate_skew_port_room || $given - 20.0 < $register_skew_reserve || $hold - 20.0 < $register_skew_hold} {
+      puts [format "register skew: %s keeps its clock, %.1f ps from the port, %.1f ps on its own paths, %.1f ps of hold, %.1f ps after the mean with a buffer" \
+        $name $slack $given $hold $above]
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    set buffer [format "register_skew_%d" [expr {[llength $inserted] + 1}]]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    lappend inserted $buffer
+    puts [format "register skew: %s clocked through %s, %.1f ps from the port, %.1f ps on its own paths, %.1f ps of hold" \
+      $name $buffer $slack $given $hold]
+  }
+  return $inserted
 }
