@@ -594,6 +594,31 @@ if {[net_word $event] != [register_word u_ctrl.dead_subscription_event_reg]} {
 }
 note "status: reset [plain [$reset getName]], set [plain [$event getName]], clear [plain [$clear getName]]"
 
+# A kept net whose driver lies far from the status cluster reaches it through two spare inverters
+# of the cluster nearest the midpoint. In run 034 the event's kept INVx1 stood 93 um from the
+# cluster, and the slew at the spare NOR2x1 that took it was 329.8 ps at SS against the limit of
+# 320. Distances are Manhattan, in um.
+set b0_repeat_distance 40
+proc repeated {net tie name change} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return $net
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  lassign [centre [$driver getInst]] dx dy
+  lassign [centre $tie] tx ty
+  set gap [expr {(abs($dx - $tx) + abs($dy - $ty)) / double($dbu)}]
+  if {$gap <= $::b0_repeat_distance} {
+    return $net
+  }
+  note [format "status: %s is driven %.1f um from the cluster, repeated at the midpoint" [plain [$net getName]] $gap]
+  set middle [nearest_cluster [expr {($dx + $tx) / 2}] [expr {($dy + $ty) / 2}]]
+  set inverted [spare_gate $middle INVx1 [list A $net] ${name}_n $change]
+  return [spare_gate $middle INVx1 [list A $inverted] $name $change]
+}
+set event [repeated $event $tie b0_status_event status]
+set clear [repeated $clear $tie b0_status_clear status]
+
 # address STATUS, forced in a random half of the patterns so that the decode is often true
 set address_words {}
 set force [random_word]
