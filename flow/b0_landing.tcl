@@ -5,8 +5,10 @@
 # of a touched net to the router. A pin at which the router's VIA12 reaches past the pin is held
 # inside the pin in the next round (A0's landing there if it lies inside, else a new one on an M2
 # track), and a held landing that the router's check flags moves to the pin's next such point, up
-# to five rounds. The touched nets' wiring and the held VIA12s are then encoded into this session's
-# database, whose other nets keep A0's wiring untouched.
+# to landing_rounds rounds. On run 034's A0 with the status event repeated (59 touched nets, 792
+# pins) the last pin came inside in the fifth round, so the limit stands above five. The touched
+# nets' wiring and the held VIA12s are then encoded into this session's database, whose other nets
+# keep A0's wiring untouched.
 
 proc landing_exec {args} {
   set log $::landing_dir/landing.log
@@ -15,8 +17,9 @@ proc landing_exec {args} {
   }
 }
 
+set landing_rounds 8
 proc landing_route {groute} {
-  global landing_dir
+  global landing_dir landing_rounds
   set python_step [list openroad -no_init -python -exit flow/b0_landing.py]
   set ::env(B0_LANDING_A0) $::start
   set ::env(B0_LANDING_B0) $groute
@@ -31,7 +34,7 @@ proc landing_route {groute} {
   set ::env(B0_LANDING_PAST) $landing_dir/past.txt
   file delete -force $::env(B0_LANDING_FORCE)
   close [open $::env(B0_LANDING_FORCE) w]
-  for {set round 1} {$round <= 5} {incr round} {
+  for {set round 1} {$round <= $landing_rounds} {incr round} {
     set ::env(B0_LANDING_STEP) prepare
     landing_exec {*}$python_step
     landing_exec openroad -no_init -threads [ord::thread_count] -exit flow/b0_scratch.tcl
@@ -57,7 +60,7 @@ proc landing_route {groute} {
     puts $handle $past
     close $handle
   }
-  error "after five rounds the router still lands past a pin or meets a held landing: [join [split $past \n] {, }]"
+  error "after $landing_rounds rounds the router still lands past a pin or meets a held landing: [join [split $past \n] {, }]"
 }
 
 # encode the exported wiring into the touched nets of this session's database
