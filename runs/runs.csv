@@ -35,3 +35,4 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,placed_cells,note
 034,release_candidate,84f052d,make signoff from a clean checkout; exit status 2: SIGNOFF FAIL erg (slack) and erg_b0 (slack and electrical),-6.6 at SS after the final stage (-42.2 after the ECO route),-10.8 after the final stage,+1.3 at SS; -2.0 at FF (final stage),0,0 router violations,13271,77191,utilization 52.0%; hold buffers 907 at the tree and 276 in the ECO; ECO route passed in its fourth session after three stops on pins without access; two setup endpoints on eg2_ready into wait_start registers
 035,eco_second_pass,bc7a2ba (scratch folder on run 034's ECO database),second ECO pass with its route and the final stage,-10.0 at SS after the final stage (-9.7 after the route),-16.2 after the final stage,+7.5 at SS; +7.6 at FF,0,0 router violations,,,55 cells added and 12 resized; route passed in its second session after one stop on u_reg_port.reg_ack_reg/SE; hold closed; two setup endpoints on eg2_ready into wait_start registers remain
 036,register_skew,bc7a2ba with an uncommitted register_skew step (scratch folder on run 035's database),second ECO pass with useful skew on seven wait_start registers; route only,-12.7 at SS after the route,-54.1 after the route,+9.4 at SS; +6.6 at FF,0,0 router violations,,,capture clock 23.0 ps later on the worst register but a hold buffer on eg1_ready added 36.1 ps to its path; step not committed
+037,hold_placement_status_repeater,ebe286b and 985aa4f (scratch folders on run 035's ECO database and run 034's A0),second ECO pass repair only (route stopped); B0 re-tie and route,+20.4 at SS in the repair's estimate after hold repair,0.0 (estimate),+8.7 at SS; +8.0 at FF (estimate),0,0 router violations (B0),,,16 hold buffers and none on an eg*_ready input; B0 status event through two spare inverters (slew 179.5 ps at the NOR2 against 329.8); landing route in 5 of 5 rounds
