@@ -5,7 +5,7 @@
 B0_OUT := $(BUILD)/b0
 B0_START := $(FLOW)/final.odb
 B0_INPUTS := $(B0_START) $(FLOW)/final.spef flow/b0_eco.tcl flow/b0_landing.tcl flow/b0_landing.py \
-  flow/b0_scratch.tcl $(KIT_SCRIPTS) $(FLOW_SDC)
+  flow/b0_landing_check.tcl flow/b0_scratch.tcl $(KIT_SCRIPTS) $(FLOW_SDC)
 B0_RUN = B0_OUT=$(B0_OUT) B0_START=$(B0_START) $(OPENROAD) flow/b0_eco.tcl
 LAYOUT_XOR = $(PYTHON_EXE) scripts/layout_xor.py --threads $(THREADS)
 

@@ -768,8 +768,7 @@ file delete -force $landing_dir
 file mkdir $landing_dir
 source flow/b0_landing.tcl
 if {[catch {
-  set rounds [landing_route $out/groute.odb]
-  lassign [landing_replay $landing_dir/wires.txt] nets vias
+  lassign [landing_cycle $out/groute.odb] rounds nets vias rerouted
 } result]} {
   note "landing route failed: $result; the touched nets take the plain incremental route"
   foreach net $touched {
@@ -780,7 +779,7 @@ if {[catch {
   detailed_route -output_drc $out/reports/b0_droute_drc.rpt -drc_report_iter_step 5 -verbose 1 \
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
 } else {
-  note "landing route: $rounds rounds, wiring of $nets nets encoded with $vias vias"
+  note "landing route: $rounds rounds in the last cycle, wiring of $nets nets ($rerouted of them A0 nets routed again) encoded with $vias vias"
   file copy -force $landing_dir/scratch_drc.rpt $out/reports/b0_droute_drc.rpt
 }
 if {![design_is_routed -verbose]} {

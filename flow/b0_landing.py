@@ -16,7 +16,9 @@ prepare  From B0's database after the re-tie and global route (the touched nets 
          design (DEF, so that the router finds pin access afresh) keeps the region that the
          touched nets span with a 5 um margin; every other net in it is special, its wiring held
          as special wires, and each held pin is replaced by a block pin on M2, the top enclosure
-         of its VIA12. The landings go to a JSON file.
+         of its VIA12. The landings go to a JSON file. Each A0 net listed in B0_LANDING_REROUTE
+         (one that the merged check of flow/b0_landing.tcl found in a rule with a touched net in
+         an earlier cycle) loses its wiring and is routed with the touched nets.
 export   From the scratch design routed by flow/b0_scratch.tcl, it writes the touched nets' wiring
          as paths, points, vias and patches, followed by each held VIA12, for flow/b0_landing.tcl
          to encode into B0's database. It lists in B0_LANDING_PAST each pin at which a VIA12 of
@@ -246,6 +248,12 @@ def prepare():
     a0_db, a0 = load(env("B0_LANDING_A0"))
     b0_db, b0 = load(env("B0_LANDING_B0"))
     names = touched_nets(env("B0_LANDING_REPORT"))
+    # A0 nets that the check of an earlier cycle found too near a touched net's wiring or held
+    # landing: routed again with the touched nets, so that the router sees the held landing
+    rerouted = []
+    reroute_path = os.environ.get("B0_LANDING_REROUTE")
+    if reroute_path and os.path.exists(reroute_path):
+        rerouted = [line.strip() for line in open(reroute_path) if line.strip()]
     # B0's wiring as DEF, for the patches that the held nets keep
     plain_def = env("B0_LANDING_SCRATCH") + ".b0.def"
     odb.write_def(b0, plain_def)
@@ -255,6 +263,15 @@ def prepare():
     m2 = tech.findLayer("M2")
     tracks = sorted(b0.findTrackGrid(m2).getGridY())
     by_plain = {plain(net.getName()): net for net in b0.getNets()}
+    for name in rerouted:
+        net = by_plain.get(name)
+        if net is None:
+            fail(f"net {name} to route again is not in B0's database")
+        if name in names:
+            fail(f"net {name} to route again is a touched net")
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+    names = names + rerouted
 
     # every other net's M1 and M2 shapes near the touched nets' pins, for the held landings'
     # clearance; the shapes are kept for the held wiring below
@@ -442,10 +459,13 @@ def prepare():
                 odb.dbSBox.create(swire, item, x1, y1, x2, y2, "STRIPE", direction)
         held += 1
 
-    # each pin of a touched net becomes a block pin on M2 at its landing
+    # each pin of a touched net becomes a block pin on M2 at its landing, listed for the check of
+    # flow/b0_landing_check.tcl, which connects the pin again
+    held_list = open(env("B0_LANDING_HELD"), "w")
     for index, entry in enumerate(landings):
         if entry["kind"] in ("m2", "router"):
             continue
+        held_list.write(f"b0_landing_{index} {entry['inst']} {entry['pin']}\n")
         inst = b0.findInst(entry["inst"])
         iterm = inst.findITerm(entry["pin"])
         net = iterm.getNet()
@@ -461,13 +481,16 @@ def prepare():
             odb.dbBox.create(bpin, m2, *box)
         bpin.setPlacementStatus("FIRM")
 
+    held_list.close()
     # the router's stored pin access would be A0's, so the scratch goes through DEF and the router
     # finds the access points afresh
     if odb.write_def(b0, env("B0_LANDING_SCRATCH")) not in (None, True, 1):
         fail(f"could not write {env('B0_LANDING_SCRATCH')}")
     with open(env("B0_LANDING_JSON"), "w") as handle:
-        json.dump({"landings": landings, "held_nets": held, "counts": counts}, handle, indent=1)
-    print(f"landing prepare: {len(touched)} touched nets, {len(landings)} pins "
+        json.dump({"landings": landings, "held_nets": held, "counts": counts, "region": list(region),
+                   "rerouted": rerouted}, handle, indent=1)
+    print(f"landing prepare: {len(touched) - len(rerouted)} touched nets and {len(rerouted)} of A0 routed again, "
+          f"{len(landings)} pins "
           f"({counts['a0']} held at A0's VIA12, {counts['inside']} held inside the pin, "
           f"{counts['router']} left to the router), "
           f"{held} nets held as special wiring with {sum(len(v) for v in patches.values())} patches in the region {region}, "

@@ -32,6 +32,7 @@ proc landing_route {groute} {
   set ::env(B0_LANDING_DRC) $landing_dir/scratch_drc.rpt
   set ::env(B0_LANDING_WIRES) $landing_dir/wires.txt
   set ::env(B0_LANDING_PAST) $landing_dir/past.txt
+  set ::env(B0_LANDING_HELD) $landing_dir/held.txt
   file delete -force $::env(B0_LANDING_FORCE)
   close [open $::env(B0_LANDING_FORCE) w]
   for {set round 1} {$round <= $landing_rounds} {incr round} {
@@ -61,6 +62,127 @@ proc landing_route {groute} {
     close $handle
   }
   error "after $landing_rounds rounds the router still lands past a pin or meets a held landing: [join [split $past \n] {, }]"
+}
+
+# The router checks its own wiring against fixed shapes, but not fixed shapes against each other:
+# in the scratch design a held landing (a block pin) and the held wiring of an A0 net meet no rule.
+# Where A0's wiring of a touched net ran on past a held VIA12 and B0's route ends at it, the
+# landing's enclosure can form a corner that A0 did not have (run 038's B0: spare_loop_3_low's
+# VIA12 at (83.421, 211.455) um and the line end of _017184_, corner spacing on M2). After each
+# cycle's last round, flow/b0_landing_check.tcl therefore runs the router's checker around the
+# held landings with them encoded as the touched nets' VIA12s, and every A0 net in a marker with
+# a touched net is routed again with the touched nets in the next cycle, up to landing_cycles
+# cycles. Markers of touched nets alone, which the scratch route has already checked, and markers
+# of A0's nets alone are counted, not acted on; the sign-off's routing check judges the layout.
+set landing_cycles 3
+proc landing_names {path} {
+  set names {}
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^net (.*)$} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $handle
+  return $names
+}
+proc landing_check {cycle} {
+  global landing_dir
+  set handle [open $landing_dir/landings.json]
+  set json [read $handle]
+  close $handle
+  if {![regexp {"region":\s*\[\s*(-?\d+),\s*(-?\d+),\s*(-?\d+),\s*(-?\d+)\s*\]} $json -> x1 y1 x2 y2]} {
+    error "landing check: no region in $landing_dir/landings.json"
+  }
+  set routed {}
+  foreach name [landing_names $landing_dir/wires.txt] {
+    dict set routed [string map {\\ {}} $name] 1
+  }
+  set report $landing_dir/merged_drc_$cycle.rpt
+  file delete -force $report
+  set ::env(B0_LANDING_BOX) [list $x1 $y1 $x2 $y2]
+  set ::env(B0_LANDING_CHECK) $report
+  landing_exec openroad -no_init -threads [ord::thread_count] -exit flow/b0_landing_check.tcl
+  if {![file exists $report]} {
+    error "landing check: flow/b0_landing_check.tcl wrote no $report"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
+  set markers [regexp -all -inline $pattern $text]
+  set count [regexp -all {violation type:} $text]
+  if {[llength $markers] != 8 * $count} {
+    error "landing check: [expr {[llength $markers] / 8}] of $count markers read in $report"
+  }
+  set found {}
+  set alone 0
+  set others 0
+  set fixed 0
+  foreach {all type srcs x1 y1 x2 y2 layer} $markers {
+    set mine {}
+    set theirs {}
+    set cells {}
+    foreach src [split [string trim $srcs]] {
+      if {[regexp {^net:(.*)$} $src -> name]} {
+        if {[dict exists $routed [string map {\\ {}} $name]]} {
+          lappend mine $name
+        } else {
+          lappend theirs $name
+        }
+      } else {
+        lappend cells $src
+      }
+    }
+    if {![llength $mine]} {
+      incr others
+    } elseif {[llength $cells]} {
+      incr fixed
+      note "landing check $cycle: $type on $layer at ($x1, $y1) um between [join $mine {, }] and [join $cells {, }], not acted on"
+    } elseif {![llength $theirs]} {
+      incr alone
+    } else {
+      foreach name $theirs {
+        if {[lsearch -exact $found $name] < 0} {
+          lappend found $name
+        }
+      }
+      note "landing check $cycle: $type on $layer at ($x1, $y1) um between [join $mine {, }] and [join $theirs {, }]"
+    }
+  }
+  note "landing check $cycle: $count markers near held landings, [llength $found] A0 nets in a marker with a touched net, $fixed markers between a touched net and a cell, $alone markers of touched nets alone and $others of A0's nets alone not acted on"
+  return $found
+}
+proc landing_cycle {groute} {
+  global landing_dir landing_cycles
+  set block [ord::get_db_block]
+  set ::env(B0_LANDING_REROUTE) $landing_dir/reroute.txt
+  close [open $::env(B0_LANDING_REROUTE) w]
+  set rerouted {}
+  for {set cycle 1} {$cycle <= $landing_cycles} {incr cycle} {
+    set rounds [landing_route $groute]
+    set found [landing_check $cycle]
+    if {![llength $found]} {
+      foreach name $rerouted {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "landing cycle: no net $name"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      lassign [landing_replay $landing_dir/wires.txt] nets vias
+      return [list $rounds $nets $vias [llength $rerouted]]
+    }
+    lappend rerouted {*}$found
+    set handle [open $::env(B0_LANDING_REROUTE) w]
+    foreach name $rerouted {
+      puts $handle [string map {\\ {}} $name]
+    }
+    close $handle
+  }
+  error "after $landing_cycles cycles the check still finds A0 nets in a marker with a touched net: [join $found {, }]"
 }
 
 # encode the exported wiring into the touched nets of this session's database

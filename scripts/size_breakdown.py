@@ -50,6 +50,7 @@ GATE_CLONE = re.compile(r"_clone\d+$")
 ECO_NAMES = [
     (r"^gate_skew_\d+$", "clock-gate skew buffers"),
     (r"^far_load_\d+$", "far-load buffers"),
+    (r"^register_skew_\d+$", "register skew buffers"),
 ]
 HOLD_NAME = re.compile(r"^hold\d+$")
 PORT_NAME = re.compile(r"^((input|output)\d+|scan_out_\d+_buffer)$")
