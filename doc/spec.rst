@@ -608,6 +608,6 @@ M1 is an in-cell layer, so the XOR requires B0's M1 to equal A0's, while the rou
 
 B0 therefore routes its touched nets in a scratch design (``flow/b0_landing.tcl``, ``flow/b0_landing.py``, ``flow/b0_scratch.tcl``) in which nothing else can move: every other net in the touched nets' region is special, its wiring held as special wires, so no untouched net is rerouted. Each pin at which one of A0's VIA12s reaches past the pin keeps that VIA12, since only the same via keeps A0's M1 there; the scratch design has a block pin on M2 at its top enclosure, and the router joins it there. Every other pin is left to the router, and a pin at which the router's VIA12 reaches past the pin is held in the next round inside the pin, at A0's landing if that lies inside, else at a VIA12 point on an M2 track whose enclosure lies inside the pin. A held landing at which the router reports a rule violation moves to the pin's next such point. Up to eight rounds are run (five until release 1.1, whose status change needed all five on run 034's A0); the touched nets' wiring and the held VIA12s are then encoded into B0's database, and the plain incremental route stands in if the rounds fail. Tried on run 022's A0 before run 023, round 1 held 64 of A0's VIA12s and left 31 of the router's landings past their pins (31 M1 shapes in the XOR, all at those pins), round 2 held those 31 inside and left one landing past its pin and two violations at one held landing, and round 3 ended with no violation and no landing past a pin; the XOR of that B0 against run 022's A0 passed on all 18 layers, and in run 023 ``make b0-xor`` passed too (three rounds, 66 of A0's VIA12s held and 29 landings held inside their pins). The scratch design holds the router's patches (``RECT``) of the other nets as well, read from a DEF of B0's database, since the database's wire path iterator leaves them out; without them (run 023) one rerouted net passed a patch of an untouched net too closely and the sign-off command's routing check found one M2 corner spacing. A landing held inside a pin is a fixed shape, and the router compares no fixed shape with another, so a held landing must itself keep clear of the held nets: only points whose VIA12 keeps the M2 end-to-end spacing (31 nm) along the track and the line spacing (18 nm) across it, and the M1 line spacing (18 nm), from every other net's M1 and M2 shapes are offered, and the stage fails if one of the chosen landings is nearer than that to another. Without this (run 025) one landing held inside the output pin of a spare NAND2 lay 18 nm from a neighbouring net's VIA23 on the same M2 track, and the sign-off command's LVS found the short. Pin access with the setting found an access point for each of the 312,159 standard-cell pins.
 
-The same blind spot holds the other way round: a landing held at one of A0's VIA12s is a block pin of the scratch design, and the other nets' A0 wiring is held, so the router checks neither against the other. Where A0's wire of a touched net ran on past such a VIA12 and B0's route ends there, the via's M2 enclosure can form a corner that A0's layout did not have. In run 038's B0 the held VIA12 of ``spare_loop_3_low`` at (83.421, 211.455) um ended 13 nm across and 18 nm along from the line end of ``_017184_``, the scratch route reported no violation, and the sign-off command's routing check found one M2 corner spacing there. After the last round of a cycle, ``flow/b0_landing_check.tcl`` therefore turns each held landing back into a VIA12 of its net on the cell pin, encodes the exported wiring, and runs the router's checker over 10 um squares around the held landings, keeping the markers within 500 nm of one; the checker takes memory by the window's area (40 GB over that run's region of 81 by 147 um, 2.4 GB over the 17 squares). Every A0 net in such a marker with a touched net loses its wiring and is routed with the touched nets in the next cycle, its own pins landing as theirs do, up to three cycles. On run 038's A0 the check of the first cycle found that one marker and nothing else near a held landing.
+The same blind spot holds the other way round: a landing held at one of A0's VIA12s is a block pin of the scratch design, and the other nets' A0 wiring is held, so the router checks neither against the other. Where A0's wire of a touched net ran on past such a VIA12 and B0's route ends there, the via's M2 enclosure can form a corner that A0's layout did not have. In run 038's B0 the held VIA12 of ``spare_loop_3_low`` at (83.421, 211.455) um ended 13 nm across and 18 nm along from the line end of ``_017184_``, the scratch route reported no violation, and the sign-off command's routing check found one M2 corner spacing there. After the last round of a cycle, ``flow/b0_landing_check.tcl`` therefore turns each held landing back into a VIA12 of its net on the cell pin, encodes the exported wiring, and runs the router's checker over 10 um squares around the held landings, keeping the markers within 500 nm of one; the checker takes memory by the window's area (40 GB over that run's region of 81 by 147 um, 2.4 GB over the 17 squares). Every A0 net in such a marker with a touched net loses its wiring and is routed with the touched nets in the next cycle, its own pins landing as theirs do, up to three cycles. On run 038's A0 the check of the first cycle found that one marker and nothing else near a held landing; in the second cycle ``_017184_`` was routed with the 59 touched nets, the check found no marker, and the layout XOR of that B0 against run 038's A0 passed (a trial before run 039, in a folder of its own).
 
 B0 has its own sign-off configuration (``signoff/erg_b0.toml``) with the same limits, the B RTL and bench, and a ``[frozen]`` table that holds ports, the clock tree, placement, the base layers, pins and their order and the outline to A0's final database, with goals of zero cells added, removed, resized or moved. ``make b0-xor`` compares the front-end and in-cell layers of the two GDS files.
