@@ -417,9 +417,9 @@ The requirements estimate about 50,000 placed cells, 24,000 of them in the build
      - 13,671
      -
 
-``make size-breakdown`` gives these figures from the final database (``scripts/size_breakdown.py``). Registers, clock gates and macros are assigned by their hierarchical names. A cell without a unit in its name takes the unit that most of its loads have, nearest first, or the unit of its drivers where no load has one, so logic between two units is counted with the unit whose registers it feeds. Hold buffers are classed by the endpoint at the end of their chain, as the clock tree stage reports them, and the ECO's hold and repair buffers are told apart by the ECO's input database. The script fails if more than 1 in 2,000 placed cells are left without a unit. The release 1.1 changes remove 224 registers of the start masks and most of the hold buffers (runs 028 and 030). The first clean run of release 1.1's flow to reach a final database (run 034, not signed off: its A0 misses setup at SS by 6.6 ps) places 77,191 cells, 4,594 fewer than release 1.0, and fills 52.0% of the core. The units' own logic is 63,170 cells. The hold buffers of the clock tree stage and the ECO together fall from 5,266 to 1,183.
+``make size-breakdown`` gives these figures from the final database (``scripts/size_breakdown.py``). Registers, clock gates and macros are assigned by their hierarchical names. A cell without a unit in its name takes the unit that most of its loads have, nearest first, or the unit of its drivers where no load has one, so logic between two units is counted with the unit whose registers it feeds. Hold buffers are classed by the endpoint at the end of their chain, as the clock tree stage reports them, and the ECO's hold and repair buffers are told apart by the ECO's input database. The script fails if more than 1 in 2,000 placed cells are left without a unit. The release 1.1 changes remove 224 registers of the start masks and most of the hold buffers (runs 028 and 030). Release 1.1's A0 (run 038, whose clean run signs A0 off) places 77,250 cells, 4,535 fewer than release 1.0, and fills 52.1% of the core. The units' own logic is 63,170 cells. The hold buffers of the clock tree stage and the ECO together fall from 5,266 to 1,228.
 
-.. list-table:: Placed cells of release 1.1's candidate (run 034)
+.. list-table:: Placed cells of release 1.1 (run 038)
    :header-rows: 1
 
    * - part
@@ -467,9 +467,9 @@ The requirements estimate about 50,000 placed cells, 24,000 of them in the build
      - 89
      - 661 on logic, 130 on register data inputs, 116 on scan inputs
    * - ECO
-     - 549
-     - 59
-     - 200 clock-gate skew buffers; 276 hold buffers (175 logic, 64 scan inputs, 37 data inputs); 54 far-load buffers; 19 repair buffers
+     - 608
+     - 64
+     - 202 clock-gate skew buffers; 321 hold buffers (204 logic, 77 scan inputs, 40 data inputs); 55 far-load buffers; 22 repair buffers; 8 register skew buffers
    * - timing repair
      - 6,096
      - 635
@@ -483,9 +483,11 @@ The requirements estimate about 50,000 placed cells, 24,000 of them in the build
      - 343
      - 46 clusters with their tie cells
    * - total
-     - 77,191
-     - 13,271
+     - 77,250
+     - 13,276
      -
+
+The corrected planned size of the block is therefore about 77,000 placed cells: 63,000 of the units' own logic (26,700 of them in the four lanes), about 2,300 of clock tree, 1,200 hold buffers, 6,100 buffers of timing repair, 1,800 port buffers, 2,400 spares and a few hundred ECO buffers, against the requirements' estimate of about 50,000, which stands as ``size-estimate`` in ``signoff/pending``.
 
 Floorplan
 ---------
