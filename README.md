@@ -2,94 +2,79 @@
 
 Urial-ERG is the execution-report and drop-copy fan-out generator of an exchange gateway. It takes match events from the matching engine on a 256-bit ingress port, looks up both counterparties' session context, subscriptions and fee codes in ten SRAM macros, and builds FIX-style execution reports and drop copies that leave whole on four 256-bit egress ports to the TCP transmit engines. A register port on its own clock loads the tables, and the market-data feed bus passes through in two register stages. The block is one flat partition in ASAP7 at a 1.125 GHz core clock, delivered in two revisions: A0, and B0, a metal-only respin built from A0's routed database that wraps sequence numbers to 1 and adds a dead-subscription status flag.
 
-![Placement of A0's final database in run 027, each unit in its own colour: sequence banks and tables in the north strip, template banks in the south strip, the feed stages in the channel between the pairs, ingress at the west edge, the lanes in the middle and egress at the east edge](runs/img/027_placement.png)
+![Placement of A0's final database in run 038 (run 039 rebuilt it to the byte), each unit in its own colour: sequence banks and tables in the north strip, template banks in the south strip, the feed stages in the channel between the pairs, ingress at the west edge, the lanes in the middle and egress at the east edge](runs/img/038_placement.png)
 
-The picture shows the placed cells of release 1.0's final A0 database (run 027) by unit, drawn by ``make placement-picture``. The pictures of the routed wires are in the run records.
+The picture shows the placed cells of release 1.1's final A0 database (runs 038 and 039) by unit, drawn by ``make placement-picture``. The pictures of the routed wires are in the run records.
 
 The ports, registers and message format are given in the Interface document, the structure, pipeline, clocking, floorplan and power grid in the Urial-ERG specification, the review findings with their tests in the Design review record, and what chip integration receives, for both revisions, in the Integration notes, all in `doc/`.
 
 ## Status
 
-Release 1.1 is in progress and not signed off; release 1.0 stays the latest release. Release 1.1's RTL changes the start rule (commit `63be1ae`, `runs/028_start_rule.rst`). A session's first beat now enters its port buffer at once and waits there, with `eg{p}_valid` low, until the session's previous first beat has left another port. The testbench's chained-session streams and the reference model's worst streams took release 1.0's RTL to 30 cycles. They now give 10 cycles, and the goal `bench_report_latency_chained_cycles` of the locked limits is met in the bench on the A0 and B RTL, with full coverage and every drawn mutant caught.
+Release 1.1 is commit `4d1286f`. Run 039 (`runs/039_release_1_1.rst`) is one `make signoff THREADS=10 SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record` on a clean checkout of that commit with an empty `build/` and an empty `HOME`, not stopped or resumed, followed by `make signoff-release SIGNOFF_THREADS=6` on the same build. `make signoff` exited with status 0 after 288 minutes. Its two verdicts:
 
-The release 1.1 flow changes two stages:
-- The clock tree stage moves register leaves onto the gate tree, stitches the scan chains again along the built tree, starts and ends each chain near the mean clock arrival, and lets hold repair use the kit's delay cells (`runs/030_hold_buffers.rst`, `e47a999`).
-- The ECO's incremental route runs in sessions of its own, each past the pins without access that stopped the one before (DRT-1231; `cc86f5a`, `runs/033_eco_pin_access.rst`). Runs 031 and 032 had stopped on such pins.
+    SIGNOFF PASS erg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS erg_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Run 034 (`runs/034_release_candidate.rst`) is the first clean-checkout `make signoff` of that flow to pass the ECO (commit `84f052d`):
-- Placed cells: 77,191 on the final database, against 81,785.
-- Utilization: 52.0%, against 53.0%.
-- Hold buffers: 1,183, against 5,266.
-- Port registers: within 39.2 ps of the mean clock arrival at SS in the flow's timing, against a limit of 44.4.
+The `--release` runs on that build are in progress and not yet recorded.
 
-Both of its sign-off runs fail, so release 1.1 has no `--release` run:
+`make signoff` passed every own script on A0 and B0 (target checks, scan shift, four-state reset simulation, size breakdown, each with its bad input) and the layout XOR of A0 and B0 (`XOR PASS: every front-end and in-cell layer is identical`). `runs/signoff.csv` holds the figures of that run's `--record`.
 
-    SIGNOFF FAIL erg (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL erg_b0 (not signed off): 27 passed; failed: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+What release 1.1 changes against release 1.0 (run 027):
+- RTL: the start rule (commit `63be1ae`, `runs/028_start_rule.rst`). A session's first beat enters its port buffer at once and waits there, with `eg{p}_valid` low, until the session's previous first beat has left another port. The chained-session streams took release 1.0's RTL to 30 cycles; release 1.1 gives 10 against the goal of 11.
+- Clock tree stage: register leaves on the gate tree, the scan chains stitched again along the built tree and started and ended near the mean clock arrival, and hold repair with the kit's delay cells (`runs/030_hold_buffers.rst`).
+- ECO: its route in sessions of its own past pins without access (`runs/033_eco_pin_access.rst`), a second pass on the routed database, hold repair that first keeps 40 ps of setup room, and later clocks for the `wait_start` registers within the port room (runs 035 to 037).
+- B0: the status event through two spare inverters (run 037), and the landing route's check of held landings against other nets' wiring (run 038).
+- Size: 77,250 placed cells against 81,785, 52.1% utilization against 53.0%, 1,228 hold buffers against 5,266.
 
-- Setup at SS is -7.2 ps on A0 and -7.3 ps on B0, on two endpoints of the start rule's `wait_start` registers fed from `eg2_ready`.
-- Hold at FF is -2.1 ps on A0 and -2.4 ps on B0, on one feed input.
-- B0 also has one slew pin at 329.8 ps against 320, on the status flag's re-tied spares.
-- Every other check passed: port skew 39.2 ps, clock slew 59.8 ps at TT against 60, DRC, LVS, routing, gatesim, coverage and mutants, the chained-session latency of 10 cycles, every own script and the layout XOR.
+Each figure below is run 039's (commit `4d1286f`) unless the cell names another run.
 
-The route repeats at a fixed thread count on one machine, but not across machines. Release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029). Run 034's clock tree and global route repeated a stopped start of the same stage files to the last digit. The room that run 034 leaves for a different route on the targets near their limits:
-
-| target | limit | run 034 | room |
-|---|---|---|---|
-| utilization | 52% within one point | 52.0% | one point either way; run 029's other route moved release 1.0 by 0.02 points |
-| port skew at SS | 44.4 ps | 39.2 ps (A0 and B0) | 5.2 ps; run 029's other route moved release 1.0 by 3.5 ps |
-| hold at FF | slack 0 | -2.1 ps (A0), -2.4 ps (B0) | none: missed |
-| clock slew at TT | 60 ps | 59.8 ps | 0.2 ps |
-| B0 wrap loops, setup at SS | slack 0 | +46.0 ps and more (flow's timing) | about 46 ps |
-
-Release 1.0 is commit `c356054`. Run 027 (`runs/027_release.rst`) is one `make signoff THREADS=10 SIGNOFF_RECORD=--record` on a clean checkout of that commit with an empty `build/` and an empty `HOME`, not stopped or resumed, followed by `signoff run --release` on the same build for each revision. It ended:
-
-    SIGNOFF PASS erg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS erg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults      (--release)
-    SIGNOFF PASS erg_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS erg_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults              (--release)
-
-`make signoff` passed every own script on A0 and B0 and the layout XOR of A0 and B0 (`XOR PASS: every front-end and in-cell layer is identical`). Both revisions pass the sign-off command (SIGNOFF PASS). Release 1.0 misses two targets of the requirements and is not signed off against them: the report latency of a chained-session stream, which release 1.1's RTL meets in the bench (run 028), and the placed-cell count (81,785 against the size estimate of about 50,000), which stands in `signoff/pending`. The sign-off command of release 1.0 judged neither as the requirements state it: its latency goals took the idle and the rated stream, and it bounds the cell count only by the level's size class of 100,000.
-
-Each figure below is run 027's unless the cell names another run. Run 027 rebuilt run 025's A0 to the byte and run 026's B0 to the byte.
-
-| target | limit | A0 (run 027) | B0 (run 027) | source |
+| target | limit | A0 (run 039) | B0 (run 039) | source |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 25 ps uncertainty | slack at least 0 | outputs +18.7 ps (`read_copy[3]` to `eg1_data[108]`); other paths +20.1 ps | +12.2 ps (sequence loop 0 into bit 31, through the wrap gates); outputs +15.0 ps | `slack` |
-| setup at TT and FF, shift mode | slack at least 0 | +109.9 ps at TT, +164.4 ps at FF; shift +5.51 ns at SS | +112.2 ps at TT, +164.1 ps at FF; shift +5.51 ns at SS | `slack` |
-| hold at SS, TT and FF, func and shift, 8 ps uncertainty | slack at least 0 | +10.5 ps at SS, +12.4 ps at TT, +5.0 ps at FF | +14.2 ps at SS, +10.1 ps at TT, +5.3 ps at FF | `slack` |
-| full fan-out rate, four lanes | at most 5 cycles per event | 4.535 random mix, 4.641 shared drop-copy session, 4.533 self-match | the same on the B bench | `bench`, `test=workload` |
-| report latency, idle and at one event every 5 cycles | at most 11 cycles | 10 idle, 11 over 1,000 rated events; 30 on the chained-session streams of release 1.1's bench (run 028), against 10 with release 1.1's RTL | the same | `bench`, goals |
+| clk_core setup at SS, 5% OCV, 25 ps uncertainty | slack at least 0 | +11.2 ps (`eg2_ready` to `u_egress.g_port[0].g_active.g_entry[1].wait_start_reg`) | +11.2 ps, the same endpoint; wrap loops +46.1 ps and more | `slack` |
+| setup at TT and FF, shift mode | slack at least 0 | +121.0 ps at TT, +170.8 ps at FF; shift +5.51 ns at SS | +121.0 ps at TT, +171.3 ps at FF; shift +5.51 ns at SS | `slack` |
+| hold at SS, TT and FF, func and shift, 8 ps uncertainty | slack at least 0 | +8.3 ps at SS, +13.6 ps at TT, +7.4 ps at FF | +8.3 ps at SS, +13.6 ps at TT, +7.4 ps at FF | `slack` |
+| full fan-out rate, four lanes | at most 5 cycles per event | 4.500 random mix, 4.501 shared drop-copy session, 4.501 self-match | the same on the B bench | `bench`, `test=workload` |
+| report latency, idle, rated and chained sessions | at most 11 cycles | 10 idle, 10 rated, 10 chained (30 on release 1.0's RTL, run 028) | the same | `bench`, goals |
 | die area | at most 44,000 um2 | 43,958 um2 (165.456 x 265.68 um) | the same | goals |
-| utilization, final routed database | 52% | 53.0% (within one point) | 53.0% | `make own-checks` |
-| placed cells | about 50,000 | 81,785 (open, see `runs/020_lane_count.rst`) | 81,785 | `placement`, own checks |
-| SLVT share | at most 28% of cells | 2.5% (2,057 cells; LVT 7.8%) | 2.5% | own checks |
-| spare cells | at least 2% of cell area, 25 um reach | 2.49%, every core point within 24.0 um | 29 of the spares re-tied | own checks |
-| register clock-pin slew | 60 ps at TT | 57.2 ps | 57.2 ps | `clocks` |
-| port-register skew | 5% of the period (44.4 ps) at every corner | 44.0 ps at SS | 44.0 ps at SS | `clocks` |
+| utilization, final routed database | 52% within one point | 52.1% | 52.1% | `make own-checks` |
+| placed cells | about 50,000 | 77,250 (open, `signoff/pending`; planned size in the specification's section Size) | 77,250 | `placement`, `make size-breakdown` |
+| SLVT share | at most 28% of cells | 1.9% (1,447 cells; LVT 7.5%) | 1.9% | own checks |
+| spare cells | at least 2% of cell area, 25 um reach | 2.57%, every core point within 24.0 um | 31 of the spares re-tied | own checks |
+| register clock-pin slew | 60 ps at TT | 59.8 ps | 59.8 ps | `clocks` |
+| port-register skew | 5% of the period (44.4 ps) at every corner | 39.2 ps at SS | 39.2 ps at SS | `clocks` |
 | slew, capacitance, port buffers | Liberty limits, a buffer at every switching port | no pin over at any corner or mode; every port buffered | the same | `electrical` |
-| static IR drop at the workload's power, 2 mW a SRAM | at most 2.5% per rail | 1.60% at 106.3 mW (estimate: typical SRAM views) | 1.60% at 106.3 mW (estimate) | `power`, `ir` |
+| static IR drop at the workload's power, 2 mW a SRAM | at most 2.5% per rail | 2.15% at 104.0 mW (estimate: typical SRAM views) | 2.15% at 104.0 mW (estimate) | `power`, `ir` |
 | DRC | no class beyond a stock block's | no marker in a judged rule | no marker in a judged rule | `drc` |
-| LVS, routing | no open or short, no router marker | pass, 903,517 um of wire | pass, 904,112 um | `lvs`, `routing` |
+| LVS, routing | no open or short, no router marker | pass, 918,361 um of wire | pass, 918,855 um | `lvs`, `routing` |
 | gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 | 24 of 24 on the B bench | `gatesim` |
 | equivalence | final netlist equals the synthesized one | pass | pass against the B RTL's synthesis | `equiv`, `rtl` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of lines and branches; every mutant in both draws killed | the same on the B RTL | `coverage`, `mutants` |
-| scan shift | every chain shifts | all 16 chains shift without a mismatch | the same, with the flag flop in chain 3 | `make scan-shift` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of lines and branches; every drawn mutant killed | the same on the B RTL | `coverage`, `mutants` |
+| scan shift | every chain shifts | all 16 chains shift without a mismatch | the same, with the flag flop in a chain | `make scan-shift` |
 | four-state reset simulation | no control output unknown after reset | pass on the synthesized and the final netlist | pass on the final netlist | `make reset-x` |
-| metal-only respin | no cell added, removed, resized or moved; each change within 30 gates | | 0 added, removed, resized, moved; 56 nets routed again; wrap 23 spare cells, flag 6 | `frozen`, goals, `flow/b0_eco.tcl` |
-| layout XOR of A0 and B0 | empty on front-end and in-cell layers | | all 18 layers identical | `make b0-xor` |
+| metal-only respin | no cell added, removed, resized or moved; each change within 30 gates | | 0 added, removed, resized, moved; 60 nets routed again | `frozen`, goals, `flow/b0_eco.tcl` |
+| layout XOR of A0 and B0 | empty on front-end and in-cell layers | | all layers identical | `make b0-xor` |
 
-Closed in this pass: release 1.0, with both revisions signed off and released from one clean-checkout run (run 027), after run 025's B0 short at a landing held inside a pin was removed by the landing route's clearance from other nets' shapes (`1ef3230`, tried in run 026). Earlier passes closed A0's release bars and the final stage's threshold-voltage swaps (run 025), B0's layout XOR on M1 with the landing route (runs 023 and 024), A0's setup with the ECO on extracted parasitics and B0's STATUS read path (run 022), the RTL batch (commit `4b6f7e7`, `runs/rtl_freeze.rst`), the power grid's via stacks, clock slew and port skew, hold in every mode and corner, the port buffers and slew, the sign-off netlist simulation with power and static drop, and the B stepping from its RTL patch to a sign-off run of its own.
+The route repeats at a fixed thread count on one machine, but not across machines. Release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029). On this machine, run 039's global and detailed route databases are byte-identical to those of runs 034 and 038 (commits `84f052d` and `c7d1cf8`, same stage inputs, ten threads), and so is its final database to run 038's. The room that run 039 leaves for a different route on the targets near their limits:
+
+| target | limit | run 039 | room |
+|---|---|---|---|
+| utilization | 52% within one point | 52.1% (A0 and B0) | 0.9 point up, 1.1 down; run 029's other route moved release 1.0 by 0.02 points |
+| port skew at SS | 44.4 ps | 39.2 ps (A0 and B0) | 5.2 ps; run 029's other route moved release 1.0 by 3.5 ps |
+| hold at FF | slack 0 | +7.4 ps (A0 and B0) | 7.4 ps; run 029's other route moved release 1.0 by 0.5 ps |
+| clock slew at TT | 60 ps | 59.8 ps | 0.2 ps: a different clock tree can cross it |
+| B0 wrap loops, setup at SS | slack 0 | +46.1 ps and more (flow's extracted timing) | about 46 ps |
+
+Release 1.0 is commit `c356054` (run 027, `runs/027_release.rst`), signed off and released for both revisions.
 
 Open, each with its cause in `runs/` or `signoff/pending`:
 
-- in release 1.0, the report latency on a stream that sends each report to a session holding two drop copies of the previous event (30 cycles on release 1.1's bench, against 11), which release 1.1's RTL brings to 10;
-- the placed-cell count against the size estimate of about 50,000;
-- A0's routes: runs 022, 025 and 027 routed alike, and run 023, from the same thread count, did not; the cause was not found;
+- the placed-cell count against the requirements' estimate of about 50,000 (77,250; the specification's section Size gives the corrected planned size);
+- the clock slew at TT has 0.2 ps of room (59.8 ps against 60), so another machine's clock tree may cross it;
+- the ECO's route still stops on SDFHx1 data and scan pins that its wiring reaches away from their access points (four stops in run 039, each 7 to 29 minutes, about half of the run's time), and the cause in the router is not settled (`runs/033_eco_pin_access.rst`);
+- the ECO's first route loses about 60 ps of setup at SS against its repair's estimate on the far-load buffers, which its second pass recovers (runs 034 and 038);
 - one mutant in `erg_expand.sv` that no start state used by the sign-off command can show (`runs/rtl_freeze.rst`);
-- in release 1.0, port skew at SS passes with 0.4 ps of room (44.0 ps against 44.4 on A0 and B0), at `u_egress.g_port[1].g_active.read_pointer_reg`, whose place in the clock tree decides it;
-- release 1.1 itself (run 034): setup at SS (-7.2 ps on A0 from `eg2_ready` into the start rule's `wait_start` registers of egress port 0, clocked 20.9 ps before the mean), hold at FF (-2.1 ps on `feed_in[269]`) and, on B0, one slew pin of the status flag's spares (329.8 ps against 320). The ECO's incremental route lost 62 ps of setup against its repair's estimate, mostly on a far-load buffer with 106 loads whose net the repair timed without wires. The ECO now repairs the first pass's routed database in a second pass where its route leaves a miss. On run 034's database (run 035) that pass added 55 cells, routed in its second session, and after the final stage closed hold (+7.5 ps at SS and FF) but left setup at SS at -10.0 ps on the same two `wait_start` endpoints, whose cells are all SLVT already. Clocking those registers later within the port room moved the worst one's clock by 23 ps, but the same repair's hold pass then put a buffer on the input `eg1_ready` that cost 36 ps on its path, so the step was not kept (run 036). Keeping hold delay off shared input nets, or a shorter path from `eg{p}_ready`, comes next, and after that the sign-off and `--release` runs of A0 and B0 from one clean run;
-- the ECO's route still stops on SDFHx1 data and scan pins that its wiring reaches away from their access points (three attempts in run 034, each about 7 to 29 minutes), and the cause in the router is not settled (`runs/033_eco_pin_access.rst`).
+- the static drop rests on the typical-only SRAM views and is an estimate (2.15%, against 2.5%);
+- run 037's scratch ECO route was stopped, so that trial's routed setup was not measured.
 
 ## Tools
 
