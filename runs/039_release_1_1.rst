@@ -13,7 +13,14 @@ Verdicts
     XOR PASS: every front-end and in-cell layer is identical
     exit 0 after 288 min
 
-The ``--release`` runs on this build are in progress at this commit and not yet recorded.
+``make signoff-release`` on the same build, with the renewed ``runs/signoff.csv`` (exit status 0, 35 minutes):
+
+::
+
+    SIGNOFF PASS erg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS erg_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` passed 23 of 23 items on each revision, and ``lock`` passed. The release runs' figures equal the recording run's (A0: setup 0.011197 ns, hold 0.007393 ns; B0: setup 0.01118 ns, hold 0.007401 ns).
 
 Own scripts on A0 and on B0 (the bad-input cases of the reset simulation, the scan shift and the size breakdown ran in the same run and failed as they should; the target checks' bad inputs run in CI): target checks (utilization 52.1%, ``13495 um2 of cells with taps and spares, 8427 um2 of macros, core 42115 um2``; SLVT 1.9%, LVT 7.5%; spares 340.7 um2, 2.57% of the cell area, every core point within 24.0 um of one of 46 complete clusters; the four carry banks 2.3 to 3.2 um from their clusters), scan shift (``SCAN-SHIFT PASS`` on A0 and B0), four-state reset simulation (``RESET-X PASS`` on the synthesized netlist, A0's and B0's final netlists), and the size breakdown (77,250 placed cells, 0 of 54,293 cells left without a unit).
 

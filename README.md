@@ -10,12 +10,14 @@ The ports, registers and message format are given in the Interface document, the
 
 ## Status
 
-Release 1.1 is commit `4d1286f`. Run 039 (`runs/039_release_1_1.rst`) is one `make signoff THREADS=10 SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record` on a clean checkout of that commit with an empty `build/` and an empty `HOME`, not stopped or resumed, followed by `make signoff-release SIGNOFF_THREADS=6` on the same build. `make signoff` exited with status 0 after 288 minutes. Its two verdicts:
+Release 1.1 is commit `4d1286f` (tag `release-1.1`). Run 039 (`runs/039_release_1_1.rst`) is one `make signoff THREADS=10 SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record` on a clean checkout of that commit with an empty `build/` and an empty `HOME`, not stopped or resumed, followed by `make signoff-release SIGNOFF_THREADS=6` on the same build. `make signoff` exited with status 0 after 288 minutes. The four verdicts:
 
     SIGNOFF PASS erg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS erg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (--release)
     SIGNOFF PASS erg_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS erg_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults              (--release)
 
-The `--release` runs on that build are in progress and not yet recorded.
+Both revisions are signed off and released by the sign-off command; the `--release` runs held the figures to `runs/signoff.csv` (`record`, 23 of 23 items on each). The open items below are targets that the sign-off command does not judge as the requirements state them, and weaknesses found on the way.
 
 `make signoff` passed every own script on A0 and B0 (target checks, scan shift, four-state reset simulation, size breakdown, each with its bad input) and the layout XOR of A0 and B0 (`XOR PASS: every front-end and in-cell layer is identical`). `runs/signoff.csv` holds the figures of that run's `--record`.
 
