@@ -2,7 +2,7 @@ B stepping: sequence wrap to 1 and STATUS.DEAD_SUBSCRIPTION
 
 --- a/rtl/erg_ctrl.sv
 +++ b/rtl/erg_ctrl.sv
-@@ -84,6 +84,7 @@
+@@ -86,6 +86,7 @@
    logic              status_core_reset;
    logic              status_lost_overwrite;
    logic              status_framing;
@@ -10,7 +10,7 @@ B stepping: sequence wrap to 1 and STATUS.DEAD_SUBSCRIPTION
    logic              event_increment;
    logic              framing_increment;
    logic [2:0]        message_increment;
-@@ -227,9 +228,8 @@
+@@ -240,9 +241,8 @@
      end
    end
  
@@ -22,7 +22,7 @@ B stepping: sequence wrap to 1 and STATUS.DEAD_SUBSCRIPTION
    (* keep *) logic dead_subscription_event;
    (* keep *) logic status_clear_dead_subscription;
  
-@@ -243,6 +243,15 @@
+@@ -256,6 +256,15 @@
  
    assign status_clear_dead_subscription = status_write & access_wdata[3];
  
@@ -38,7 +38,7 @@ B stepping: sequence wrap to 1 and STATUS.DEAD_SUBSCRIPTION
    // counter increments
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -295,7 +304,7 @@
+@@ -308,7 +317,7 @@
    always_comb begin
      case (access_addr)
        ID_ADDR:            read_word = ID_VALUE;
@@ -49,7 +49,7 @@ B stepping: sequence wrap to 1 and STATUS.DEAD_SUBSCRIPTION
        TABLE_DATA1_ADDR:   read_word = staging[1];
 --- a/rtl/erg_seq_bank.sv
 +++ b/rtl/erg_seq_bank.sv
-@@ -306,6 +306,7 @@
+@@ -308,6 +308,7 @@
    logic [5:0][30:0]   span;
    logic [31:0]        carry;
    (* keep *) logic    seq_carry31;
@@ -57,7 +57,7 @@ B stepping: sequence wrap to 1 and STATUS.DEAD_SUBSCRIPTION
    logic [31:0]        incremented;
    logic [31:0]        unchanged;
    logic               session_enabled;
-@@ -345,7 +346,11 @@
+@@ -347,7 +348,11 @@
  
    assign seq_carry31 = span[4][30] & span[4][14];
    assign carry       = {seq_carry31, span[5][29:0], 1'b1};

@@ -16,14 +16,11 @@ proc fail {message} {
 set mode $::env(CHECK_MODE)
 puts "CHECK MODE $mode"
 if {$mode ne "grid"} {
-  read_sdc constraints/erg_$mode.sdc
-  # In shift mode every clock gate has SE held at 1, and OpenSTA then passes no clock edge through
-  # the kit's ICG, so the registers behind them read as unconstrained; sign-off times them.
-  if {$mode eq "shift"} {
-    check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
-  } else {
-    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-  }
+  # CHECK_SDC replaces the mode's constraints, for the bad-input case of this check
+  set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/erg_$mode.sdc"}]
+  puts "CHECK SDC $sdc"
+  read_sdc $sdc
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 
   # OpenSTA lists the reset synchronizers' first stages as unconstrained although set_max_delay
   # bounds them; each one that a bounded path reaches is named here and taken off that list.

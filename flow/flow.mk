@@ -66,6 +66,12 @@ ci-flow: $(FLOW)/place/global.odb
 	done
 	CHECK_DB=$(FLOW)/floorplan/pdn.odb CHECK_MODE=grid $(OPENROAD) flow/checks.tcl > $(FLOW)/checks_grid.log 2>&1; \
 	python3 flow/read_checks.py $(FLOW)/checks_func.log $(FLOW)/checks_shift.log $(FLOW)/checks_grid.log
+	# bad input: shift constraints that hold the scan_en port, which leaves the gated registers unclocked
+	CHECK_DB=$< CHECK_MODE=shift CHECK_SDC=tests/cases/shift_case_on_port/erg_shift.sdc $(OPENROAD) flow/checks.tcl \
+	  > $(FLOW)/checks_shift_case.log 2>&1
+	! python3 flow/read_checks.py $(FLOW)/checks_func.log $(FLOW)/checks_shift_case.log $(FLOW)/checks_grid.log \
+	  > $(FLOW)/checks_shift_case.txt
+	grep -q "shift: unconstrained endpoint" $(FLOW)/checks_shift_case.txt
 
 floorplan-check: $(FLOW)/place/global.odb
 	python3 scripts/check_floorplan.py --global-placement $<

@@ -68,7 +68,9 @@ module erg_ctrl (
   logic              write_perform;
   logic              read_perform;
   logic              status_write;
+  logic              status_read;
   logic              clear_lost;
+  logic              loss_unread;
   logic              table_start;
   logic              table_finish;
   logic              table_read_finish;
@@ -115,6 +117,7 @@ module erg_ctrl (
   assign write_perform = perform & access_write;
   assign read_perform  = perform & ~access_write;
   assign status_write  = write_perform & (access_addr == STATUS_ADDR);
+  assign status_read   = read_perform & (access_addr == STATUS_ADDR);
   assign clear_lost    = write_perform & (access_addr == COMMAND_ADDR) & access_wdata[0];
 
   assign table_start = write_perform
@@ -205,13 +208,23 @@ module erg_ctrl (
     end
   end
 
+  // loss report held for the host
+  // A core reset sets loss_unread, and a STATUS read performed after the reset clears it. While it is
+  // set, CLEAR_LOST and a STATUS write leave the record, CORE_RESET and LOST_OVERWRITE as they are, so
+  // a reset that acts after the host's last STATUS read, or that cuts the clearing access itself,
+  // keeps its report until the host has read STATUS again. No access is performed while rst is high,
+  // and the record copy and the overwrite flag both land while it is high.
   always_ff @(posedge clk) begin
-    lost_clear <= clear_lost;
+    loss_unread <= rst | (loss_unread & ~status_read);
+  end
+
+  always_ff @(posedge clk) begin
+    lost_clear <= clear_lost & ~loss_unread;
   end
 
   // status
-  assign status_clear[0] = (status_write & access_wdata[0]) | clear_lost;
-  assign status_clear[1] = (status_write & access_wdata[1]) | clear_lost;
+  assign status_clear[0] = ((status_write & access_wdata[0]) | clear_lost) & ~loss_unread;
+  assign status_clear[1] = ((status_write & access_wdata[1]) | clear_lost) & ~loss_unread;
   assign status_clear[2] = status_write & access_wdata[2];
 
   always_ff @(posedge clk) begin

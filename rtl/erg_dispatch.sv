@@ -13,6 +13,8 @@ module erg_dispatch #(
   input  logic [3:0][127:0]           head_template,
   input  logic [3:0][7:0]             head_fee,
   input  logic [3:0]                  head_copy,
+  input  logic [3:0]                  more_copy,
+  input  logic [3:0]                  loop_copy,
   input  logic [3:0][1:0]             head_slot,
   input  logic [3:0][2:0]             head_pos,
   input  logic [3:0][4:0]             head_tag,
@@ -60,14 +62,35 @@ module erg_dispatch #(
 
   assign candidate = head_more | (head_valid & ~bank_go) | loop_message;
 
-  // two banks in rotating order, from a one-hot turn
+  // the kind of each bank's next head: the head itself if it stays, else the entry behind it, else
+  // the message in the loop stage
+  logic [3:0] next_copy;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_kind
+    assign next_copy[bank] = (head_valid[bank] && !bank_go[bank]) ? head_copy[bank]
+                           : head_more[bank] ? more_copy[bank] : loop_copy[bank];
+  end
+
+  // two banks, reports ahead of drop copies and each kind in rotating order from a one-hot turn, so
+  // that a report numbered in the same cycle as two copies is not the one left for the next cycle
   logic [3:0] turn;
+  logic [3:0] report_candidate;
+  logic [3:0] copy_candidate;
+  logic [3:0] report_first;
+  logic [3:0] report_second;
+  logic [3:0] copy_first;
+  logic [3:0] copy_second;
   logic [3:0] first_select;
   logic [3:0] second_select;
 
-  always_comb begin
-    first_select  = '0;
-    second_select = '0;
+  assign report_candidate = candidate & ~next_copy;
+  assign copy_candidate   = candidate & next_copy;
+
+  function automatic logic [7:0] rotating_two(input logic [3:0] request, input logic [3:0] from);
+    logic [3:0] first;
+    logic [3:0] second;
+    first  = '0;
+    second = '0;
     for (int bank = 0; bank < 4; bank++) begin
       for (int start = 0; start < 4; start++) begin
         logic [3:0] earlier;
@@ -76,14 +99,28 @@ module erg_dispatch #(
         earlier = '0;
         for (int k = 0; k < 3; k++) begin
           if (k < (bank - start + 4) % 4) begin
-            earlier[(start + k) % 4] = candidate[(start + k) % 4];
+            earlier[(start + k) % 4] = request[(start + k) % 4];
           end
         end
         none_earlier = earlier == 4'b0000;
         one_earlier  = earlier != 4'b0000 && (earlier & (earlier - 4'd1)) == 4'b0000;
-        first_select[bank]  = first_select[bank] | (turn[start] && candidate[bank] && none_earlier);
-        second_select[bank] = second_select[bank] | (turn[start] && candidate[bank] && one_earlier);
+        first[bank]  = first[bank] | (from[start] && request[bank] && none_earlier);
+        second[bank] = second[bank] | (from[start] && request[bank] && one_earlier);
       end
+    end
+    rotating_two = {second, first};
+  endfunction
+
+  assign {report_second, report_first} = rotating_two(report_candidate, turn);
+  assign {copy_second, copy_first}     = rotating_two(copy_candidate, turn);
+
+  always_comb begin
+    if (report_candidate != 4'b0000) begin
+      first_select  = report_first;
+      second_select = report_second != 4'b0000 ? report_second : copy_first;
+    end else begin
+      first_select  = copy_first;
+      second_select = copy_second;
     end
   end
 

@@ -68,8 +68,12 @@ module erg_ingress #(
   logic         skid_valid_next;
   logic         port_clk;
   logic         skid_clk;
+  logic         ready_held;
 
-  assign accept = in_valid && in_ready;
+  // The ready flop is cleared by the first reset edge, which also clears the port register, so it
+  // is masked by rst itself: in_ready is low in every cycle in which rst is high.
+  assign in_ready = ready_held && !rst;
+  assign accept   = in_valid && in_ready;
 
   always_comb begin
     port_valid_next = port_valid && !consume;
@@ -97,11 +101,11 @@ module erg_ingress #(
     if (rst) begin
       port_valid <= 1'b0;
       skid_valid <= 1'b0;
-      in_ready <= 1'b0;
+      ready_held <= 1'b0;
     end else begin
       port_valid <= port_valid_next;
       skid_valid <= skid_valid_next;
-      in_ready <= !skid_valid_next;
+      ready_held <= !skid_valid_next;
     end
   end
 

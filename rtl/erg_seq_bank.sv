@@ -37,6 +37,8 @@ module erg_seq_bank #(
   output logic [127:0]          head_template,
   output logic [7:0]            head_fee,
   output logic                  head_copy,
+  output logic                  more_copy,
+  output logic                  loop_copy,
   output logic [1:0]            head_slot,
   output logic [2:0]            head_pos,
   output logic [4:0]            head_tag,
@@ -652,6 +654,11 @@ module erg_seq_bank #(
       head_entry_bits[i] = read_select[i / 64] ? result_entry[1][i] : result_entry[0][i];
     end
   end
+
+  // the kind of the entry behind the head and of the message in the loop stage, from which dispatch
+  // knows whether the bank's next head is a report; bit 8 of an entry is its copy flag
+  assign more_copy = read_select[0] ? result_entry[0][8] : result_entry[1][8];
+  assign loop_copy = stage_copy;
 
   assign head_valid   = |result_valid;
   assign head_more    = &result_valid;

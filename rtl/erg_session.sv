@@ -155,6 +155,8 @@ module erg_session #(
   logic [3:0][127:0]    head_template;
   logic [3:0][7:0]      head_fee;
   logic [3:0]           head_copy;
+  logic [3:0]           more_copy;
+  logic [3:0]           loop_copy;
   logic [3:0][1:0]      head_slot;
   logic [3:0][2:0]      head_pos;
   logic [3:0][4:0]      head_tag;
@@ -223,6 +225,8 @@ module erg_session #(
       .head_template  (head_template[bank]),
       .head_fee       (head_fee[bank]),
       .head_copy      (head_copy[bank]),
+      .more_copy      (more_copy[bank]),
+      .loop_copy      (loop_copy[bank]),
       .head_slot      (head_slot[bank]),
       .head_pos       (head_pos[bank]),
       .head_tag       (head_tag[bank]),
@@ -252,6 +256,8 @@ module erg_session #(
     .head_template (head_template),
     .head_fee      (head_fee),
     .head_copy     (head_copy),
+    .more_copy     (more_copy),
+    .loop_copy     (loop_copy),
     .head_slot     (head_slot),
     .head_pos      (head_pos),
     .head_tag      (head_tag),

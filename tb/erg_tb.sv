@@ -1754,6 +1754,10 @@ module erg_tb;
           reg_release_time = $realtime;
         end
       join
+      begin
+        logic [31:0] value;
+        reg_read32(ADDR_STATUS, value);
+      end
       reg_write32(ADDR_COMMAND, 32'h1);
       status_core_reset = 1'b0;
       status_core_reset_known = 1'b1;

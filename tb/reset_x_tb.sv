@@ -178,7 +178,8 @@ module reset_x_tb;
     repeat (IDLE_CYCLES) @(posedge clk_core);
     $display("after %0d idle cycles: in_ready %b, eg_valid %b, reg_ack %b", IDLE_CYCLES, in_ready, eg_valid, reg_ack);
 
-    // power-up sequence: clear the lost record first, then read STATUS back
+    // power-up sequence: read STATUS, clear the lost record, then read STATUS back
+    reg_access(1'b0, ADDR_STATUS, 32'h0);
     reg_access(1'b1, ADDR_COMMAND, 32'h1);
     reg_access(1'b0, ADDR_STATUS, 32'h0);
     $display("STATUS reads %h after COMMAND.CLEAR_LOST", reg_rdata);

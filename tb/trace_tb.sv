@@ -2,6 +2,7 @@
 
 module trace_tb;
 
+  localparam logic [7:0] ADDR_STATUS        = 8'h01;
   localparam logic [7:0] ADDR_COMMAND       = 8'h02;
   localparam logic [7:0] ADDR_TABLE_INDEX   = 8'h04;
   localparam logic [7:0] ADDR_TABLE_COMMAND = 8'h05;
@@ -189,6 +190,17 @@ module trace_tb;
     reg_write = 1'b1;
     reg_addr = addr;
     reg_wdata = data;
+    do @(posedge clk_reg); while (!reg_ack);
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    do @(posedge clk_reg); while (reg_ack);
+  endtask
+
+  task automatic reg_read32(logic [7:0] addr);
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = addr;
     do @(posedge clk_reg); while (!reg_ack);
     @(negedge clk_reg);
     reg_req = 1'b0;
@@ -444,6 +456,7 @@ module trace_tb;
     rst_core_n = 1'b1;
     rst_reg_n = 1'b1;
     repeat (4) @(posedge clk_reg);
+    reg_read32(ADDR_STATUS);
     reg_write32(ADDR_COMMAND, 32'h1);
 
     // every session and firm of the stream, with one template and one fee word
