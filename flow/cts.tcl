@@ -505,8 +505,22 @@ foreach inst $flops {
 # 44.8 ps before the mean at SS after global route against the limit of 44.4. Among the last and
 # the first end_candidates flops of each chain, the one nearest the mean at SS and FF therefore
 # goes to the end, and then the one so nearest among the first goes to the front; each move costs
-# one link out of the tree's order.
+# one link out of the tree's order. First stages of a crossing or reset are left out before the
+# window is taken, since chain 15 is mostly read data registers from clk_core and its last 16 were
+# all such first stages after one placement.
 set end_candidates 16
+proc chain_window {order skip count at_end} {
+  set kept {}
+  foreach inst $order {
+    if {$inst ni $skip} {
+      lappend kept $inst
+    }
+  }
+  if {$at_end} {
+    return [lrange $kept end-[expr {$count - 1}] end]
+  }
+  return [lrange $kept 0 [expr {$count - 1}]]
+}
 set chain_means [dict create]
 foreach clock_name {clk_core clk_reg} {
   lassign [::clock_arrival::measure $clock_name] clock pins means
@@ -543,14 +557,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set means [dict get $chain_means [dict get $domain [lindex $order 0]]]
   set was_last [[lindex $order end] getName]
   set was_first [[lindex $order 0] getName]
-  lassign [nearest_mean [lrange $order end-[expr {$end_candidates - 1}] end] $means $first_stages] last last_distance
+  lassign [nearest_mean [chain_window $order $first_stages $end_candidates 1] $means $first_stages] last last_distance
   if {$last eq ""} {
-    error "chain $chain has no flop to end on among its last $end_candidates"
+    error "chain $chain has no flop to end on"
   }
   set order [concat [lsearch -all -inline -not -exact $order $last] [list $last]]
-  lassign [nearest_mean [lrange $order 0 [expr {$end_candidates - 1}]] $means [concat $first_stages [list $last]]] first first_distance
+  lassign [nearest_mean [chain_window $order [concat $first_stages [list $last]] $end_candidates 0] $means [concat $first_stages [list $last]]] first first_distance
   if {$first eq ""} {
-    error "chain $chain has no flop to start on among its first $end_candidates"
+    error "chain $chain has no flop to start on"
   }
   set order [concat [list $first] [lsearch -all -inline -not -exact $order $first]]
   puts $report [format "chain %d ends: first %s (%.1f ps from the mean, was %s), last %s (%.1f ps, was %s)" \
