@@ -23,3 +23,9 @@ if {[llength $scan_enable_pins] > 0} {
 }
 
 source [file join [file dirname [info script]] erg_common.sdc]
+
+# scan enable
+# Left free at the clock gates, it reaches their SE pins as data and is timed there like every port.
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
