@@ -56,8 +56,8 @@ First review
      - ``test=core_reset`` (every ``eg{p}_valid`` low during the reset with every port not ready)
    * - The sizing rule can pick five lanes, where four ports cap the rate at 4.5 cycles per event.
      - moderate
-     - The lane count stays within 3 to 5, and with five lanes the 4-cycle figure stands as a listed miss.
-     - run 020 (cells at three, four and five lanes; four kept, the size estimate listed as open)
+     - Four lanes are the only count offered, because three and five miss their rates (specification, Units).
+     - run 020 (cells at three, four and five lanes; four kept, the size estimate listed as open), ``make tb-lanes3`` and ``make tb-lanes5`` (the rate and latency checks of each count)
    * - The area and cell budgets left out taps, spares and hold buffers.
      - moderate
      - The core is sized with taps and spares, and the lane count is set against the placed-cell count.
@@ -126,8 +126,8 @@ The RTL changes that followed the first sign-off run (a two-entry egress port bu
      - sign-off setup on the ``eg*`` outputs at SS in every full pass
    * - With five lanes the workload runs at 5.30 cycles per event, against 4.5 for four ports.
      - minor
-     - None, because ``LANES`` is 4. The shared port 0 holds back a session's later messages on other lanes.
-     - run 020
+     - Five lanes are not offered. The shared port 0 holds back a session's later messages on other lanes.
+     - run 020, ``make tb-lanes5``
    * - A lane can hold 11 beats (a message in the build stage, two output entries and two queued descriptors), where the specification said 10.
      - minor
      - The specification gives 11, and the 4-bit count holds it.

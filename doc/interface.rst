@@ -147,7 +147,7 @@ Byte k of a 256-bit beat is bits [8k+7:8k]. Multi-byte numbers inside a message 
 Ingress
 -------
 
-A beat is transferred on a rising edge of ``clk_core`` at which ``in_valid`` and ``in_ready`` are both high. The matching engine must hold ``in_data`` and ``in_last`` stable while ``in_valid`` is high and ``in_ready`` is low, and may raise or drop ``in_valid`` between beats. An event is exactly three beats: the descriptor, body bytes 0 to 31 and body bytes 32 to 63, with ``in_last`` high on the third.
+A beat is transferred on a rising edge of ``clk_core`` at which ``in_valid`` and ``in_ready`` are both high. The matching engine must hold ``in_data`` and ``in_last`` stable while ``in_valid`` is high and ``in_ready`` is low, and may raise or drop ``in_valid`` between beats. It may also drop ``in_valid`` before the beat is transferred, and that beat is then not taken. An event is exactly three beats: the descriptor, body bytes 0 to 31 and body bytes 32 to 63, with ``in_last`` high on the third.
 
 .. list-table:: Descriptor beat
    :header-rows: 1
@@ -182,6 +182,8 @@ Each event gives from two to six messages, created in this order:
 4. a drop copy of the sell report to each valid entry of the sell firm's subscription word, entry 0 first.
 
 The fee code is the byte of the firm's fee word selected by the event's instrument class. A drop copy carries the side and fee code of the report it copies. A message whose destination session has its enable bit clear is dropped. It takes no sequence number, counts once in ``DROP_COUNT`` and is never sent. Every other message takes the current value of its destination session's sequence word as its MsgSeqNum, and the word is then incremented. In A0 the word wraps from 2^32-1 to 0. In B0 it wraps from 2^32-1 to 1, so that no message takes the number 0 by an increment. A sequence write of 2^32-1 is stored unchanged, and the message that takes it leaves the word at 1.
+
+A session's messages are numbered in the order in which their events were taken, and within an event in the order of the list above.
 
 The buy and sell session can be equal (a self-match), and the buy and sell firm can be equal (an internal cross). Such messages are numbered in the order of the list above, so a self-match gives the buy report number N and the sell report N+1.
 
@@ -255,7 +257,7 @@ The register port uses a four-phase handshake on ``clk_reg``. The host raises ``
 Registers
 ~~~~~~~~~
 
-Addresses are word addresses. A read of an unlisted address returns zero, and a write to it or to a read-only register is acknowledged and has no effect.
+Addresses are word addresses. A read of an unlisted address returns zero, and a write to it or to a read-only register is acknowledged and has no effect. Bits that a register does not name read as zero. ``ID`` reads the same value in A0 and B0, and software knows the revision from the part.
 
 .. list-table::
    :header-rows: 1
@@ -279,12 +281,12 @@ Addresses are word addresses. A read of an unlisted address returns zero, and a 
      - ``COMMAND``
      - WO
      - 
-     - writing bit 0 (``CLEAR_LOST``) clears every lost-record entry, ``STATUS.CORE_RESET`` and ``STATUS.LOST_OVERWRITE``; reads as zero
+     - writing bit 0 (``CLEAR_LOST``) clears every lost-record entry, ``STATUS.CORE_RESET`` and ``STATUS.LOST_OVERWRITE``, except after a core reset that ``STATUS`` has not been read since (see Resets); reads as zero
    * - 0x04
      - ``TABLE_INDEX``
      - RW
      - not reset
-     - bits [17:16] table (0 sequence, 1 template, 2 subscription, 3 fee), bits [9:0] session or, for tables 2 and 3, firm in bits [7:0]
+     - bits [17:16] table (0 sequence, 1 template, 2 subscription, 3 fee), bits [9:0] session or, for tables 2 and 3, firm in bits [7:0], with bits [9:8] kept and ignored
    * - 0x05
      - ``TABLE_COMMAND``
      - WO
@@ -299,7 +301,7 @@ Addresses are word addresses. A read of an unlisted address returns zero, and a 
      - ``EVENT_COUNT``
      - RO
      - 0
-     - events taken, wrapping
+     - events taken by expansion, wrapping
    * - 0x11
      - ``MESSAGE_COUNT``
      - RO
@@ -314,7 +316,7 @@ Addresses are word addresses. A read of an unlisted address returns zero, and a 
      - ``FRAMING_COUNT``
      - RO
      - 0
-     - discarded beat groups, wrapping
+     - discarded beat groups, counted when framing takes their beats, wrapping
    * - 0x20
      - ``LOST_COUNT``
      - RO
@@ -336,7 +338,9 @@ Addresses are word addresses. A read of an unlisted address returns zero, and a 
      - not reset
      - MsgSeqNum of entry ``LOST_INDEX``
 
-The counters are cleared by a core reset. ``STATUS.FRAMING`` is cleared by a core reset. ``STATUS.CORE_RESET`` is set by every core reset and is not cleared by it. ``STATUS.LOST_OVERWRITE`` and the lost record are not cleared by a core reset. ``STATUS.DEAD_SUBSCRIPTION`` is reserved for the B stepping: in A0 it reads as zero and writing one to it has no effect. In B0 it is set when a drop copy is dropped because its destination session is disabled, and cleared by a core reset or by writing one to it. A report dropped for a disabled session does not set it. Writing one to a ``STATUS`` bit clears it, and a set that coincides with the write wins.
+The counters are cleared by a core reset. ``STATUS.FRAMING`` is cleared by a core reset. ``STATUS.CORE_RESET`` is set by every core reset and is not cleared by it. ``STATUS.LOST_OVERWRITE`` and the lost record are not cleared by a core reset. ``STATUS.DEAD_SUBSCRIPTION`` is reserved for the B stepping: in A0 it reads as zero and writing one to it has no effect. In B0 it is set when a drop copy is dropped because its destination session is disabled, and cleared by a core reset or by writing one to it. A report dropped for a disabled session does not set it. Writing one to a ``STATUS`` bit clears it, and a set that coincides with the write wins. Writing one to ``CORE_RESET`` or ``LOST_OVERWRITE`` has no effect after a core reset until ``STATUS`` has been read, as for ``CLEAR_LOST``.
+
+``EVENT_COUNT`` counts an event when expansion takes it, and ``FRAMING_COUNT`` and ``STATUS.FRAMING`` count a discarded group when framing takes its beats. Both can therefore lag the ingress transfers while the event slots wait on stalled egress ports, and both are exact once the block is idle.
 
 Tables
 ~~~~~~
@@ -367,7 +371,7 @@ Each table entry is reached through ``TABLE_INDEX``, the staging word and ``TABL
      - 256
      - byte c is the fee code for instrument class c, c = 0 to 7
 
-Table contents are not reset and are undefined after power-up. Bits of the staging word beyond a table's width are ignored on a write.
+Table contents are not reset and are undefined after power-up. Every bit of an entry is kept as written and read back, including those the block does not use (template byte 14 bits [7:1], subscription bits [14:10] and [30:26]). Bits of the staging word beyond a table's width are ignored on a write.
 
 Table accesses during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,11 +406,18 @@ Both resets are asserted asynchronously and act synchronously inside the block. 
      - the register handshake on the ``clk_reg`` side, ``reg_ack``
      - everything in ``clk_core``
 
-``in_ready`` and every ``eg{p}_valid`` fall within 3 ``clk_core`` cycles of ``rst_core_n`` falling and stay low until it rises. ``in_ready`` rises within 8 cycles after ``rst_core_n`` rises, and a beat offered in the first cycle after the reset is taken as the first beat of an event. ``reg_ack`` falls within 3 ``clk_reg`` cycles of ``rst_reg_n`` falling and stays low until it rises. A request raised in the first ``clk_reg`` cycle after ``rst_reg_n`` rises is performed normally.
+``in_ready`` falls within 2 ``clk_core`` cycles of ``rst_core_n`` falling and every ``eg{p}_valid`` within 3, and they stay low until it rises. ``in_ready`` rises within 8 cycles after ``rst_core_n`` rises, and a beat offered in the first cycle after the reset is taken as the first beat of an event. ``reg_ack`` falls within 3 ``clk_reg`` cycles of ``rst_reg_n`` falling and stays low until it rises. The host holds ``reg_req`` low while ``rst_reg_n`` is low and raises it again for a new access after the reset, because a request held high through the reset is performed once more after it. A request raised in the first ``clk_reg`` cycle after ``rst_reg_n`` rises is performed normally.
 
 A core reset discards every message that has a number and whose last beat has not been transferred, including one cut after its first beat. Its session and number go to the lost record, and the host fills the gaps from there. An event taken by the block whose messages are not yet numbered is discarded without a record. A sequence number already given to a message is never given again, because every sequence update made before the reset reaches the table before the reset clears the block.
 
-The lost record holds 32 entries. Each numbered message occupies one entry, chosen by the block, until its last beat is transferred. When a core reset acts, every occupied entry is copied to the record. An entry copied over a record entry that is still valid sets ``STATUS.LOST_OVERWRITE``, and the older loss in that entry is then no longer recorded. With the bit set, the host must read the sequence word of every session that had traffic and resynchronize those sessions instead of filling single gaps. The record and ``STATUS.CORE_RESET`` are undefined after power-up, so the host must write ``COMMAND.CLEAR_LOST`` after the power-up reset and before it enables any session.
+The lost record holds 32 entries. Each numbered message occupies one entry, chosen by the block, until its last beat is transferred. When a core reset acts, every occupied entry is copied to the record. An entry copied over a record entry that is still valid sets ``STATUS.LOST_OVERWRITE``, and the older loss in that entry is then no longer recorded. With the bit set, the host must read the sequence word of every session that had traffic and resynchronize those sessions instead of filling single gaps. The record, ``STATUS.CORE_RESET`` and ``STATUS.LOST_OVERWRITE`` are undefined after power-up, so the host must clear them after the power-up reset and before it enables any session.
+
+A core reset also blocks every clear of the record, of ``STATUS.CORE_RESET`` and of ``STATUS.LOST_OVERWRITE`` until the host reads ``STATUS`` after the reset has ended. A clear written before that read, including one cut by the reset and performed after it, is acknowledged and has no effect. A loss report therefore stays until the host has read ``STATUS`` after the reset that made it. The host reads the record as follows.
+
+1. Read ``STATUS``. If ``CORE_RESET`` and ``LOST_OVERWRITE`` are both clear, stop.
+2. Read ``LOST_COUNT`` and every valid entry, and fill the gaps, or resynchronize the sessions if ``LOST_OVERWRITE`` is set.
+3. Write ``COMMAND.CLEAR_LOST``.
+4. Read ``STATUS``. If ``CORE_RESET`` is set, a core reset acted after step 1 and the clear had no effect, so continue from step 2. The entries already filled are still in the record and are filled again.
 
 A register access is performed exactly once. An access cut by a core reset is either completed before the reset and acknowledged with its correct data, or performed after the reset ends, with ``reg_req`` still high. An access cut by a register-port reset is abandoned by the ``clk_reg`` side. It has then been performed once or not at all, and the host must read the affected register to find out which.
 
@@ -414,7 +425,7 @@ Power-up sequence
 ~~~~~~~~~~~~~~~~~
 
 1. Assert both resets together for at least their minimum lengths with both clocks running.
-2. Write ``COMMAND.CLEAR_LOST``.
+2. Read ``STATUS``, then write ``COMMAND.CLEAR_LOST``.
 3. Load the fee, subscription, sequence and template tables, with each session's enable bit set last.
 4. Start traffic.
 
@@ -423,4 +434,4 @@ Throughput and latency
 
 The block takes one event with full fan-out (six messages) every 5 ``clk_core`` cycles in steady state with four lanes, when all egress ports are ready and no bank conflict occurs. A bank conflict is an event that puts three or more messages on one sequence bank (session bits [1:0]), since each message costs a read and a write and a bank serves five accesses in five cycles. Events with fewer messages are taken at least as fast.
 
-The report latency is at most 11 cycles. It is counted from the edge at which the descriptor beat is transferred, with the body beats following on the next two edges, to the edge after which ``eg{p}_valid`` first shows the first beat of that event's first report, on a block that holds no other event, with every egress port ready. The limit also holds at one full fan-out event every 5 cycles without bank conflicts, on the testbench's rated stream, whose sessions and firms are drawn at random, and on its adversarial streams, in which each event's first report goes to a session that took two drop copies of the previous event.
+The report latency is at most 11 cycles without bank conflicts. It is counted from the edge at which the descriptor beat is transferred, with the body beats following on the next two edges, to the edge after which ``eg{p}_valid`` first shows the first beat of the first report that the event sends, with every egress port ready. When the buy report is dropped for a disabled session, the sell report is that report. The limit is shown on a block that holds no other event, and at one full fan-out event every 5 cycles on the testbench's streams: the rated stream, whose sessions and firms are drawn at random, the adversarial streams, in which each event's first report goes to a session that took two drop copies of the previous event, and events whose buy report is dropped. No bound is derived for every stream without bank conflicts, so the limit is shown on these streams only.

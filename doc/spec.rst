@@ -43,7 +43,29 @@ Units
      - ``erg_sram_256x32``, ``erg_sram_256x128``, ``erg_sram_256x64``, ``erg_clock_gate``, ``erg_sync``, ``erg_reset_sync``
      - macros, clock gates and synchronizers
 
-``LANES`` is the top's sizing parameter, from 3 to 5, set to 4. Lane i drives port i modulo 4. With three lanes port 3 stays idle, and with five lanes lanes 0 and 4 share port 0 through a whole-message arbiter.
+``LANES`` is the top's sizing parameter and is offered at 4 only, the one count that meets its rate and latency. Lane i drives port i modulo 4. The RTL also builds with three lanes, where port 3 stays idle, and with five, where lanes 0 and 4 share port 0 through a whole-message arbiter. Neither meets its rate, so neither is offered. Four one-beat ports carry the 18 beats of a full fan-out event in no less than 4.5 cycles, so no design with these ports reaches the 4 cycles asked of five lanes. The workload run gives the following, with events offered back to back for the interval and at the count's rated pace for the latency (``make tb-sim``, ``make tb-lanes3`` and ``make tb-lanes5``, run 041).
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - rated interval
+     - interval, random, shared drop-copy session, self-match
+     - report latency, idle, rated, chained, buy report dropped
+   * - 3
+     - 6 cycles
+     - 6.007, 6.006, 6.026
+     - 10, 10, 10, 11
+   * - 4
+     - 5 cycles
+     - 4.502, 4.501, 4.509
+     - 10, 10, 10, 11
+   * - 5
+     - 4 cycles
+     - 5.273, 5.764, 5.435
+     - 10, 23, 27, 11
+
+With three lanes the protocol run's second report also waits one edge longer than its limit, because dispatch puts both reports of a two-message event into one lane.
 
 Memories
 --------
@@ -117,11 +139,11 @@ The table gives the cycle of each step for the first report of an event with bac
    * - 10
      - beat 0 in the egress port buffer, visible on the port
 
-The report latency is therefore 10 cycles against the limit of 11. Expansion waits for the whole event, because a core reset can cut an event after its descriptor and no number may be spent on a short event. Drop copies follow one or two cycles behind the reports.
+The report latency is therefore 10 cycles against the limit of 11. When the buy report is dropped for a disabled session, the sell report follows it through their shared bank and is numbered a cycle later, together with the buy firm's two drop copies. Dispatch takes reports ahead of drop copies, so the sell report reaches a lane in the next cycle and is shown at 11. Expansion waits for the whole event, because a core reset can cut an event after its descriptor and no number may be spent on a short event. Drop copies follow one or two cycles behind the reports.
 
 Expansion forms requests in creation order, two a cycle: the buy report in the cycle after the take, the sell report and the buy firm's first drop copy in the next, and the sell firm's drop copies in the third. The buy firm's second drop copy joins the second cycle as a third request when the buy firm's two drop copies are on different banks, and otherwise follows in the third. A bank request queue then takes at most two requests a cycle, and a full fan-out event occupies expansion for three cycles, or four when the buy firm's copies share a bank.
 
-At the rated load a report can wait for the earlier messages of its session. Its first beat enters the port buffer as soon as it reaches the port, and is shown from the edge at which the first beat of the session's previous message is transferred, so it can leave on the next edge (see Tracking and order). A report whose session took two drop copies of the previous event, in the worst case the last two requests of that event, therefore waits only while those copies are late on their ports. The testbench's workload run measures 10 cycles at one full fan-out event every 5 cycles on its rated stream, on chained-session streams that send each event's first report to a session that took two drop copies of the previous event in every pair of copy positions, and on the reference model's worst streams without bank conflicts (run 028). No bound is derived for every stream without bank conflicts, so the limit rests on these streams and on the model's search.
+At the rated load a report can wait for the earlier messages of its session. Its first beat enters the port buffer as soon as it reaches the port, and is shown from the edge at which the first beat of the session's previous message is transferred, so it can leave on the next edge (see Tracking and order). A report whose session took two drop copies of the previous event, in the worst case the last two requests of that event, therefore waits only while those copies are late on their ports. The testbench's workload run measures 10 cycles at one full fan-out event every 5 cycles on its rated stream, on chained-session streams that send each event's first report to a session that took two drop copies of the previous event in every pair of copy positions, and on the worst streams without bank conflicts that the reference model's search found (run 028), and 11 cycles on idle events whose buy report is dropped (all in run 041). No bound is derived for every stream without bank conflicts, so the limit is shown on these streams and the model's search only, which ``report-latency`` in ``signoff/pending`` lists as open.
 
 Full fan-out is six messages, or 18 beats, per event. Each lane builds one beat a cycle and each port takes one beat a cycle, so four lanes carry one event every 5 cycles at 90% load. Each sequence bank has one port and a message costs a read and a write on it, so an event needs 12 bank accesses against 20 bank cycles in five cycles. The subscription and fee tables take two reads per event each.
 
@@ -221,7 +243,7 @@ No wait can deadlock. Lanes are filled in dispatch order, which keeps each sessi
 Dispatch
 ~~~~~~~~
 
-Numbered messages leave each bank through a two-entry result queue. Dispatch takes up to two messages a cycle from the result queues, in rotating order of banks, and gives them to the two open lanes that hold the fewest beats, the lower index first on a tie. A lane counts three beats for each descriptor pushed and one less for each beat that leaves its output register, so a lane about to finish a message ranks ahead of one that has just started. The count is registered and is at most 11 (a message in the build stage, two output entries and two queued descriptors). Dispatch decides a cycle ahead, from registered state that counts the message in each bank's loop stage, and registers a one-hot bank select for each lane, so that the late decision reaches only the push and valid bits. A push whose message turns out to be dropped is cancelled, and a lane pushed in one cycle is not chosen in the next. Messages of one session come from one bank's queue in order and go into lane queues in order, and the wait flags of the port entries keep their order on the ports.
+Numbered messages leave each bank through a two-entry result queue. Dispatch takes up to two messages a cycle from the result queues, reports ahead of drop copies and each kind in rotating order of banks, and gives them to the two open lanes that hold the fewest beats, the lower index first on a tie. A lane counts three beats for each descriptor pushed and one less for each beat that leaves its output register, so a lane about to finish a message ranks ahead of one that has just started. The count is registered and is at most 11 (a message in the build stage, two output entries and two queued descriptors). Dispatch decides a cycle ahead, from registered state that counts the message in each bank's loop stage and gives the kind of each bank's next head (the head if it stays, else the entry behind it, else the message in the loop stage), and registers a one-hot bank select for each lane, so that the late decision reaches only the push and valid bits. A push whose message turns out to be dropped is cancelled, and a lane pushed in one cycle is not chosen in the next. Messages of one session come from one bank's queue in order and go into lane queues in order, and the wait flags of the port entries keep their order on the ports.
 
 Lanes
 ~~~~~
@@ -303,9 +325,9 @@ Reset behaviour
 
 ``rst_core_n`` and ``rst_reg_n`` are synchronized by ``erg_reset_sync`` (two flops, asserted asynchronously at the port and released synchronously) and then act synchronously, because the kit's scan flops have no asynchronous reset. ``erg_clock_gate`` enables its clock while its domain is in reset, so gated groups are cleared too. Pure data registers (feed stages, bodies, templates, staging, table index, lost record, read data) are not reset.
 
-A core reset acts in the second ``clk_core`` cycle after ``rst_core_n`` falls. Its first edge clears the ingress port register, the lanes and the egress port buffers with their wait flags, so no beat is taken into a port buffer or transferred after it. Its second edge copies the tracking entries still in use into the lost record, leaving out those whose last beat was transferred at the first edge, because egress reports a transfer a cycle after it. The banks then grant nothing but their write-back queues, which drain into the SRAMs. A message in the loop stage while the reset acts takes no number and writes nothing back, so every number given before the reset is either in the lost record or delivered, and no number is given during it. A table write in the loop stage completes. Eight cycles after the reset acts, the write-back queues and all control state are cleared. The drain takes at most six cycles (one loop stage, four writes and one cycle of margin). The minimum length of 32 cycles covers the synchronizer, the clock gates' latches, the copy and the drain with margin.
+A core reset acts in the second ``clk_core`` cycle after ``rst_core_n`` falls. Its first edge clears the ingress port register, the lanes and the egress port buffers with their wait flags, so no beat is taken into a port buffer or transferred after it. ``in_ready`` is its flop masked by the synchronized reset, so it is already low in the cycle before that edge and no beat is taken into the register being cleared. Its second edge copies the tracking entries still in use into the lost record, leaving out those whose last beat was transferred at the first edge, because egress reports a transfer a cycle after it. The banks then grant nothing but their write-back queues, which drain into the SRAMs. A message in the loop stage while the reset acts takes no number and writes nothing back, so every number given before the reset is either in the lost record or delivered, and no number is given during it. A table write in the loop stage completes. Eight cycles after the reset acts, the write-back queues and all control state are cleared. The drain takes at most six cycles (one loop stage, four writes and one cycle of margin). The minimum length of 32 cycles covers the synchronizer, the clock gates' latches, the copy and the drain with margin.
 
-The register handshake keeps a done bit in ``clk_core`` outside the core reset. It is set when the core performs an access and cleared when the synchronized request falls, and the core acknowledges while it is set. An access cut by a core reset is therefore acknowledged without being performed again, or performed once after the reset if the reset came before it was performed. The read data register is not reset. The lost-record read (``LOST_SESSION``, ``LOST_SEQUENCE``) is registered a cycle behind ``LOST_INDEX``, and ``LOST_COUNT`` follows the record two cycles late, which the register port's handshake hides. The ``clk_reg`` side needs four ``clk_reg`` cycles of reset to clear its two synchronizer flops, its request register and ``reg_ack``.
+The register handshake keeps a done bit in ``clk_core`` outside the core reset. It is set when the core performs an access and cleared when the synchronized request falls, and the core acknowledges while it is set. An access cut by a core reset is therefore acknowledged without being performed again, or performed once after the reset if the reset came before it was performed. A flag in ``erg_ctrl`` is set while the core reset is high and cleared by a ``STATUS`` read. While it is set, ``CLEAR_LOST`` and ``STATUS`` writes leave the record, ``CORE_RESET`` and ``LOST_OVERWRITE`` as they are. No access is performed while the reset is high, and the copy and the overwrite flag land while it is high, so a clear that was cut by the reset or written after it without a ``STATUS`` read between cannot erase its report. The read data register is not reset. The lost-record read (``LOST_SESSION``, ``LOST_SEQUENCE``) is registered a cycle behind ``LOST_INDEX``, and ``LOST_COUNT`` follows the record two cycles late, which the register port's handshake hides. The ``clk_reg`` side needs four ``clk_reg`` cycles of reset to clear its two synchronizer flops, its request register and ``reg_ack``.
 
 Clocks and modes
 ----------------
@@ -326,7 +348,7 @@ Clocks and modes
      - 10 ns
      - 10 ns
 
-The two clocks are asynchronous. Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% OCV on cells and nets and 10% on the SRAMs, which have only a typical view. Setup is closed at SS and hold at SS and FF. In ``func`` ``scan_en`` is held low, and in ``shift`` it is held high with both clocks at 10 ns.
+The two clocks are asynchronous. Setup uncertainty is 25 ps and hold uncertainty 8 ps, with 5% OCV on cells and nets and 10% on the SRAMs, which have only a typical view. Setup is closed at SS and hold at SS and FF. In ``func`` ``scan_en`` is held low. In ``shift`` both clocks run at 10 ns and case analysis holds the SE pins of the scan flops high, while the clock gates' test enable is left free, because OpenSTA passes no clock edge through ``ICGx1_ASAP7_75t_R`` with its SE pin held at 1. Every register is therefore clocked and timed in both modes.
 
 The only clock-domain crossing is the register port. Its request is a four-phase handshake, with address, write flag and data held stable in ``clk_reg`` and qualified by the synchronized request in ``clk_core``. The read data and the done bit are held stable in ``clk_core`` and qualified by the synchronized acknowledge in ``clk_reg``. Resets cross only through their synchronizers.
 

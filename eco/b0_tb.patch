@@ -66,7 +66,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
        if (status[2] != status_framing) fail($sformatf("STATUS.FRAMING is %b, expected %b", status[2], status_framing));
        if (status_core_reset_known && status[0] != status_core_reset) begin
          fail($sformatf("STATUS.CORE_RESET is %b, expected %b", status[0], status_core_reset));
-@@ -2550,10 +2568,66 @@
+@@ -2642,10 +2660,66 @@
        table_write(TABLE_SEQUENCE, wrap_session, {96'h0, 32'hffff_fffe});
        for (int i = 0; i < 3; i++) push_event(wrap_session, f_none, s[6], f_entry0, 3'(i));
        quiesce();
@@ -134,7 +134,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
        // mixed stream
        for (int i = 0; i < 600; i++) begin
          random_event(15, 15, 8);
-@@ -2897,6 +2971,36 @@
+@@ -2989,6 +3063,36 @@
          end
        end
  
@@ -171,7 +171,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
        // a subscription entry moving between two sessions while its firm trades
        begin
          int firm = pool_firms[0];
-@@ -2978,6 +3082,62 @@
+@@ -3070,6 +3174,62 @@
        check_counters();
      endtask
  
@@ -234,7 +234,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
      task test_core_reset();
        logic [127:0] template_word;
        int           staged_session;
-@@ -3141,6 +3301,22 @@
+@@ -3233,6 +3393,22 @@
        push_event(10'(staged_session), pool_firms[0], 10'(0), pool_firms[1], 2);
        quiesce();
  
@@ -257,7 +257,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
        // clearing the record while it is clear changes nothing
        reg_write32(ADDR_COMMAND, 32'h1);
        reg_expect(ADDR_LOST_COUNT, 32'h0);
-@@ -3449,39 +3625,26 @@
+@@ -3541,39 +3717,26 @@
      endtask
  
      task test_model();
@@ -310,7 +310,7 @@ B-stepping testbench: wrap to 1, STATUS.DEAD_SUBSCRIPTION and the B reference ve
        for (int i = 1; i <= message_count; i++) begin
          model_pend[model_messages[i][777:768]].push_back(model_messages[i][767:0]);
          model_pend_total++;
-@@ -3489,11 +3652,50 @@
+@@ -3581,11 +3744,50 @@
        model_compare = 1'b1;
        ready_percent = 80;
        gap_percent = 10;

@@ -554,9 +554,9 @@ module erg_tb;
 
   // core reset rules at the ports
   always @(posedge clk_core) begin
-    if (!rst_core_n && core_low_edges >= 3) begin
-      if (in_ready) fail("in_ready is high more than 3 cycles into a core reset");
-      if (eg_valid != 4'b0000) fail($sformatf("eg_valid is %b more than 3 cycles into a core reset", eg_valid));
+    if (!rst_core_n && core_low_edges >= 2 && in_ready) fail("in_ready is high at the third edge of a core reset");
+    if (!rst_core_n && core_low_edges >= 3 && eg_valid != 4'b0000) begin
+      fail($sformatf("eg_valid is %b more than 3 cycles into a core reset", eg_valid));
     end
     if (started && rst_core_n) begin
       if (core_high_edges == 0) in_ready_seen = 1'b0;
@@ -1868,18 +1868,32 @@ module erg_tb;
       interval = real'(span) / real'(events - 1 - warmup);
     endtask
 
-    // Full fan-out events are offered exactly every 5 cycles, and the block must take every one at
+    // cycles per full fan-out event by lane count
+    function int rated_pace();
+      case (lanes)
+        3: return 6;
+        4: return 5;
+        5: return 4;
+        default: begin
+          fail($sformatf("bench: no rated pace for %0d lanes", lanes));
+          return 5;
+        end
+      endcase
+    endfunction
+
+    // Full fan-out events are offered exactly at the rated pace, and the block must take every one at
     // that rate. An event slot that is never freed shows here, because three slots do not keep up.
     task rated_check(string label, int firm_a, int firm_b, int events);
       int          warmup = 40;
       int unsigned first = next_event;
+      int          pace = rated_pace();
       int          backlog = 0;
       longint      span;
       real         interval;
       for (int i = 0; i < events; i++) begin
         if ($urandom_range(1)) firm_pair_event(firm_a, firm_b);
         else firm_pair_event(firm_b, firm_a);
-        wait_cycles(5);
+        wait_cycles(pace);
         if (i >= warmup && in_queue.size() > backlog) backlog = in_queue.size();
       end
       drain();
@@ -1887,10 +1901,9 @@ module erg_tb;
       interval = real'(span) / real'(events - 1 - warmup);
       $display("%s: rated check, one event taken every %0.3f cycles, input backlog at most %0d beats", label, interval, backlog);
 
-      // the rate is rated for four lanes, and five share port 0
-      if (lanes == 4 && (interval > 5.01 || backlog > 3)) begin
-        fail($sformatf("%s: full fan-out events offered every 5 cycles taken every %0.3f cycles with %0d beats waiting",
-                       label, interval, backlog));
+      if (interval > pace + 0.01 || backlog > 3) begin
+        fail($sformatf("%s: full fan-out events offered every %0d cycles with %0d lanes taken every %0.3f cycles with %0d beats waiting",
+                       label, pace, lanes, interval, backlog));
       end
     endtask
 
@@ -1927,6 +1940,7 @@ module erg_tb;
       int          events = 2600;
       int          rated_warmup = 200;
       int          rated_events = 1200;
+      int          pace = rated_pace();
       int unsigned first;
       real         interval;
       real         rated_interval;
@@ -1951,12 +1965,12 @@ module erg_tb;
       isolated_latency = latency_over(first, 12, measured);
       if (measured != 12) fail($sformatf("bench: idle latency measured on %0d of 12 events", measured));
 
-      // Full fan-out events are offered exactly every 5 cycles. The figure counts the events after
+      // Full fan-out events are offered exactly at the rated pace. The figure counts the events after
       // the warm-up, and only if the block took every event at that rate with its input backlog bounded.
       first = next_event;
       for (int i = 0; i < rated_events; i++) begin
         workload_event();
-        wait_cycles(5);
+        wait_cycles(pace);
         if (i >= rated_warmup && in_queue.size() > backlog) backlog = in_queue.size();
       end
       drain();
@@ -1985,7 +1999,9 @@ module erg_tb;
       for (int l = 0; l < 64; l++) if (histogram[l] > 0) $display("workload: report latency %0d cycles in %0d events", l, histogram[l]);
       if (shortfall > 0) fail($sformatf("bench: %0d events of the rated phase lack full fan-out or meet a bank conflict", shortfall));
       if (measured != rated_events - rated_warmup) fail($sformatf("bench: rated latency measured on %0d of %0d events", measured, rated_events - rated_warmup));
-      if (rated_interval < 4.99 || rated_interval > 5.01) fail($sformatf("bench: rated phase took one event every %0.3f cycles, not 5", rated_interval));
+      if (rated_interval < pace - 0.01 || rated_interval > pace + 0.01) begin
+        fail($sformatf("bench: rated phase took one event every %0.3f cycles, not %0d", rated_interval, pace));
+      end
       if (backlog > 3) fail($sformatf("bench: rated phase left %0d ingress beats waiting, so the block did not keep up", backlog));
 
       first = next_event;
@@ -2003,9 +2019,9 @@ module erg_tb;
       $display("FIGURE event_interval_cycles %0.3f", interval);
       $display("FIGURE report_latency_cycles %0d", isolated_latency);
       $display("FIGURE report_latency_rated_cycles %0d", rated_latency);
-      if (interval > 5.0) fail($sformatf("one full fan-out event every %0.3f cycles, rated at 5", interval));
+      if (interval > pace) fail($sformatf("one full fan-out event every %0.3f cycles, rated at %0d with %0d lanes", interval, pace, lanes));
       if (isolated_latency > 11) fail($sformatf("report latency %0d cycles on an idle block, limit 11", isolated_latency));
-      if (rated_latency > 11) fail($sformatf("report latency %0d cycles at one full fan-out event every 5 cycles, limit 11", rated_latency));
+      if (rated_latency > 11) fail($sformatf("report latency %0d cycles at one full fan-out event every %0d cycles, limit 11", rated_latency, pace));
 
       // two firms with a common drop-copy session and one more each
       begin
@@ -2028,12 +2044,13 @@ module erg_tb;
         saturated_interval(1'b1, 0, 0, self_interval);
         $display("FIGURE event_interval_shared_cycles %0.3f", shared_interval);
         $display("FIGURE event_interval_selfmatch_cycles %0.3f", self_interval);
-        if (shared_interval > 5.0) begin
-          fail($sformatf("one event with two copies to session 0x%03h every %0.3f cycles, rated at 5", shared, shared_interval));
+        if (shared_interval > pace) begin
+          fail($sformatf("one event with two copies to session 0x%03h every %0.3f cycles, rated at %0d", shared, shared_interval, pace));
         end
-        if (self_interval > 5.0) fail($sformatf("one self-match event every %0.3f cycles, rated at 5", self_interval));
+        if (self_interval > pace) fail($sformatf("one self-match event every %0.3f cycles, rated at %0d", self_interval, pace));
       end
       chained_latency();
+      dropped_buy_latency();
       check_counters();
     endtask
 
@@ -2139,11 +2156,12 @@ module erg_tb;
       endcase
     endfunction
 
-    // Events are offered every 5 cycles. Each stream starts on a drained block, so the events of the
+    // Events are offered at the rated pace. Each stream starts on a drained block, so the events of the
     // warm-up, whose reports meet no chain yet, are left out.
     task chained_run(int variant, int events, output int worst);
       string       label = chain_label(variant);
       int          warmup = 10;
+      int          pace = rated_pace();
       int unsigned first = next_event;
       int          backlog = 0;
       int          shortfall = 0;
@@ -2153,7 +2171,7 @@ module erg_tb;
       chain_current = chain_sessions[$urandom_range(7)];
       for (int i = 0; i < events; i++) begin
         chained_event(variant < 6 ? variant : $urandom_range(5));
-        wait_cycles(5);
+        wait_cycles(pace);
         if (i >= warmup && in_queue.size() > backlog) backlog = in_queue.size();
       end
       drain();
@@ -2169,18 +2187,19 @@ module erg_tb;
                label, worst, measured, interval, backlog);
       if (shortfall > 0) fail($sformatf("bench: %0d chained events (%s) lack full fan-out or meet a bank conflict", shortfall, label));
       if (measured != events - warmup) fail($sformatf("bench: chained latency (%s) measured on %0d of %0d events", label, measured, events - warmup));
-      if (interval > 5.01 || backlog > 3) begin
-        fail($sformatf("chained stream (%s): full fan-out events offered every 5 cycles taken every %0.3f cycles with %0d beats waiting",
-                       label, interval, backlog));
+      if (interval > pace + 0.01 || backlog > 3) begin
+        fail($sformatf("chained stream (%s): full fan-out events offered every %0d cycles taken every %0.3f cycles with %0d beats waiting",
+                       label, pace, interval, backlog));
       end
     endtask
 
     // Each event's buy session is one of the previous event's six destinations, drawn at random, so
     // a report meets earlier messages of its session from every position of the event before. The
     // buy firm's two copies share a bank or not at random, which moves the copies by an expansion
-    // cycle. Events are offered every 5 cycles with every bank at two messages or fewer.
+    // cycle. Events are offered at the rated pace with every bank at two messages or fewer.
     task chained_random_run(int events, output int worst);
       int          warmup = 10;
+      int          pace = rated_pace();
       int unsigned first = next_event;
       int          shared_firms [$];
       int          split_firms [$];
@@ -2245,7 +2264,7 @@ module erg_tb;
         previous[4] = int'(table_subscription[sell_firm][9:0]);
         previous[5] = int'(table_subscription[sell_firm][25:16]);
         push_event(buy, buy_firm, previous[1], sell_firm, $urandom_range(7));
-        wait_cycles(5);
+        wait_cycles(pace);
         if (i >= warmup && in_queue.size() > backlog) backlog = in_queue.size();
       end
       drain();
@@ -2273,10 +2292,10 @@ module erg_tb;
       end
       if (shortfall > 0) fail($sformatf("bench: %0d random chained events lack full fan-out or meet a bank conflict", shortfall));
       if (measured != events - warmup) fail($sformatf("bench: random chained latency measured on %0d of %0d events", measured, events - warmup));
-      if (worst > 11) fail($sformatf("report latency %0d cycles on the random chained stream at one full fan-out event every 5 cycles, limit 11", worst));
-      if (interval > 5.0 || backlog > 3) begin
-        fail($sformatf("random chained stream: full fan-out events offered every 5 cycles taken every %0.3f cycles with %0d beats waiting",
-                       interval, backlog));
+      if (worst > 11) fail($sformatf("report latency %0d cycles on the random chained stream at one full fan-out event every %0d cycles, limit 11", worst, pace));
+      if (interval > pace || backlog > 3) begin
+        fail($sformatf("random chained stream: full fan-out events offered every %0d cycles taken every %0.3f cycles with %0d beats waiting",
+                       pace, interval, backlog));
       end
     endtask
 
@@ -2339,6 +2358,8 @@ module erg_tb;
       end
       quiesce();
 
+      // the model paced its streams for four lanes, so other lane counts take their own rated pace
+      if (lanes != 4) spacing = rated_pace();
       first = next_event;
       for (int i = 1; i <= event_count; i++) begin
         logic [79:0] word = stream_words[base + firm_count + i];
@@ -2432,7 +2453,78 @@ module erg_tb;
         if (random_worst > worst) worst = random_worst;
       end
       $display("FIGURE report_latency_chained_cycles %0d", worst);
-      if (worst > 11) fail($sformatf("report latency %0d cycles on the chained-session streams at one full fan-out event every 5 cycles, limit 11", worst));
+      if (worst > 11) fail($sformatf("report latency %0d cycles on the chained-session streams at one full fan-out event every %0d cycles, limit 11", worst, rated_pace()));
+    endtask
+
+    // The buy report goes to a disabled session and is dropped, so the sell report on the same bank
+    // is the first report. The buy firm's two copies come from two other banks in the same cycles, so
+    // dispatch must still give the report its place ahead of them.
+    task dropped_buy_latency();
+      int          events = 24;
+      int          dead [4][2];
+      int          buy_firms [$];
+      int unsigned first;
+      int          worst;
+      int          measured;
+      int          shortfall = 0;
+      for (int b = 0; b < 4; b++) begin
+        for (int k = 0; k < 2; k++) begin
+          dead[b][k] = fresh_session(b);
+          load_session(dead[b][k], 1'b0);
+        end
+      end
+      foreach (pool_firms[i]) begin
+        logic [63:0] word = table_subscription[pool_firms[i]];
+        if (word[15] && word[31] && word[1:0] != word[17:16] && session_enabled(word[9:0]) && session_enabled(word[25:16])) begin
+          buy_firms.push_back(pool_firms[i]);
+        end
+      end
+      if (buy_firms.size() == 0) begin
+        fail("bench: dropped buy report: no firm with two enabled copies on two banks");
+        return;
+      end
+      quiesce();
+
+      // one event at a time on an idle block
+      first = next_event;
+      for (int i = 0; i < events; i++) begin
+        int          buy_firm = buy_firms[$urandom_range(buy_firms.size() - 1)];
+        logic [63:0] buy_word = table_subscription[buy_firm];
+        int          sell_firm;
+        int          counts [4];
+        int          bank;
+        bit          found = 1'b0;
+        do bank = $urandom_range(3); while (bank == int'(buy_word[1:0]) || bank == int'(buy_word[17:16]));
+        for (int attempt = 0; attempt < 100 && !found; attempt++) begin
+          logic [63:0] sell_word;
+          sell_firm = pool_firms[$urandom_range(pool_firms.size() - 1)];
+          sell_word = table_subscription[sell_firm];
+          counts = '{0, 0, 0, 0};
+          counts[bank] += 2;
+          counts[buy_word[1:0]]++;
+          counts[buy_word[17:16]]++;
+          if (sell_word[15]) counts[sell_word[1:0]]++;
+          if (sell_word[31]) counts[sell_word[17:16]]++;
+          found = counts[0] <= 2 && counts[1] <= 2 && counts[2] <= 2 && counts[3] <= 2;
+        end
+        if (!found) begin
+          fail($sformatf("bench: dropped buy report: no sell firm without a bank conflict on bank %0d", bank));
+          return;
+        end
+        push_event(dead[bank][$urandom_range(1)], buy_firm, pool_session_on(bank), sell_firm, $urandom_range(7));
+        drain();
+      end
+
+      for (int i = 0; i < events; i++) begin
+        int r = ring(first + i);
+        if (event_first_report[r] != 1 || event_sent[r] < 3 || !event_conflict_free[r]) shortfall++;
+      end
+      worst = latency_over(first, events, measured);
+      $display("FIGURE report_latency_dropped_buy_cycles %0d", worst);
+      if (next_event - first != events) fail($sformatf("bench: dropped buy report: %0d of %0d events taken", next_event - first, events));
+      if (shortfall > 0) fail($sformatf("bench: %0d events with a dropped buy report lack the sell report and both buy copies, or meet a bank conflict", shortfall));
+      if (measured != events) fail($sformatf("bench: dropped buy report latency measured on %0d of %0d events", measured, events));
+      if (worst > 11) fail($sformatf("report latency %0d cycles with the buy report dropped on an idle block, limit 11", worst));
     endtask
 
     // fan-out cases
@@ -3890,9 +3982,132 @@ module erg_tb;
       shared_port_zero(quiet, dead);
       check_counters();
     endtask
+
+    // lost record against clears by the host
+    // Found counts the held numbers that the record continued, so the caller can hold it to the
+    // number of messages waiting when every waiting message is known to have its number.
+    task check_lost_counted(bit clear, output int found, output int waiting);
+      logic [31:0] first_number [int];
+      int          cut = cut_messages.size();
+      waiting = cut;
+      foreach (held_sessions[h]) begin
+        first_number[held_sessions[h]] = next_seq[held_sessions[h]];
+        waiting += held[held_sessions[h]].size();
+      end
+      check_lost(clear);
+      found = cut;
+      foreach (first_number[s]) begin
+        logic [31:0] number = first_number[s];
+        while (number != next_seq[s] && found <= waiting) begin
+          number = following(number);
+          found++;
+        end
+      end
+    endtask
+
+    task hold_numbered(int events, int settle);
+      ready_low = 1'b1;
+      for (int i = 0; i < events; i++) random_event(0, 0, 0);
+      wait_cycles(settle);
+      in_pause = 1'b1;
+    endtask
+
+    task write_cut_by_core_reset(logic [7:0] addr, logic [31:0] data);
+      fork
+        reg_write32(addr, data);
+        begin
+          wait (reg_req);
+          core_reset();
+        end
+      join
+    endtask
+
+    task expect_all_recorded(string label, int found, int waiting);
+      if (waiting == 0) fail($sformatf("bench: %s: no numbered message was waiting at the core reset", label));
+      if (found != waiting) fail($sformatf("%s: lost record gives %0d of the %0d numbers that the core reset discarded", label, found, waiting));
+    endtask
+
+    task lost_report_cases();
+      int found;
+      int waiting;
+      int kept;
+
+      // CLEAR_LOST cut by a core reset
+      $display("core_reset: CLEAR_LOST cut by a core reset");
+      hold_numbered(3, 300);
+      if (in_queue.size() != 0) fail("bench: events still offered on the held ports");
+      write_cut_by_core_reset(ADDR_COMMAND, 32'h1);
+      ready_low = 1'b0;
+      check_lost_counted(1'b0, found, waiting);
+      expect_all_recorded("CLEAR_LOST cut by a core reset", found, waiting);
+      in_pause = 1'b0;
+
+      // CLEAR_LOST after a second reset with no STATUS read since
+      $display("core_reset: CLEAR_LOST written after a second core reset");
+      hold_numbered(3, 300);
+      if (in_queue.size() != 0) fail("bench: events still offered on the held ports");
+      core_reset();
+      ready_low = 1'b0;
+      reg_write32(ADDR_COMMAND, 32'h1);
+      check_lost_counted(1'b0, found, waiting);
+      expect_all_recorded("CLEAR_LOST before the STATUS read", found, waiting);
+      kept = record_kept.size();
+      in_pause = 1'b0;
+
+      // a STATUS write cut by a reset that copies over kept entries
+      $display("core_reset: STATUS write of LOST_OVERWRITE cut by an overwriting core reset");
+      hold_numbered(8, 600);
+      write_cut_by_core_reset(ADDR_STATUS, 32'h2);
+      ready_low = 1'b0;
+      check_lost_counted(1'b1, found, waiting);
+      $display("core_reset: %0d kept and %0d new lost entries", kept, found);
+      if (kept + found <= 32) fail($sformatf("bench: %0d kept and %0d new lost entries need not overwrite", kept, found));
+      in_pause = 1'b0;
+      quiesce();
+      check_counters();
+    endtask
+
+    int reset_open_edges = 0;
+    int reset_ready_edges = 0;
+
+    // ingress back to back as the core reset begins
+    // The events go to disabled sessions, so that no number is lost and the record needs no reading
+    // after each reset, and the counters show every event taken whole.
+    task ingress_into_core_reset();
+      int quiet_firm = fresh_firm();
+      int open_before = reset_open_edges;
+      load_firm(quiet_firm, make_subscription(1'b0, 0, 1'b0, 0));
+      close_windows();
+      ready_percent = 100;
+      gap_percent = 0;
+      for (int i = 0; i < 12; i++) begin
+        int ready_before = reset_ready_edges;
+        for (int k = 0; k < 8; k++) push_event(dead_sessions[0], quiet_firm, dead_sessions[1], quiet_firm, k);
+        wait_cycles(4 + i);
+        core_reset();
+        if (reset_ready_edges != ready_before) fail("in_ready high at the third edge after rst_core_n fell");
+        push_event(pool_sessions[0], quiet_firm, pool_sessions[1], quiet_firm, i % 8);
+        quiesce();
+        check_counters();
+      end
+      $display("resets: ingress took a beat at the second edge of %0d of 12 core resets", reset_open_edges - open_before);
+      if (reset_open_edges - open_before < 4) fail("bench: ingress was seldom taking beats as the core resets began");
+      check_lost();
+    endtask
   endclass
 
   procedures run = new();
+
+  // ingress at the start of a core reset
+  // The third edge after rst_core_n falls is the first that clears the port register, so no beat
+  // may be transferred from there on.
+  always @(posedge clk_core) begin
+    if (!rst_core_n && core_low_edges == 1 && in_valid && in_ready) run.reset_open_edges++;
+    if (!rst_core_n && core_low_edges == 2 && in_ready) run.reset_ready_edges++;
+    if (!rst_core_n && core_low_edges >= 2 && in_valid && in_ready) begin
+      fail($sformatf("ingress beat transferred at edge %0d after rst_core_n fell", core_low_edges + 1));
+    end
+  end
 
   // run
   initial begin
@@ -3907,9 +4122,15 @@ module erg_tb;
       "fanout": run.test_fanout();
       "backpressure": run.test_backpressure();
       "tables": run.test_tables();
-      "core_reset": run.test_core_reset();
+      "core_reset": begin
+        run.test_core_reset();
+        run.lost_report_cases();
+      end
       "reg_handshake": run.test_reg_handshake();
-      "resets": run.test_resets();
+      "resets": begin
+        run.test_resets();
+        run.ingress_into_core_reset();
+      end
       "framing": run.test_framing();
       "model": run.test_model();
       "random": run.test_random();

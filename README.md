@@ -116,7 +116,7 @@ It runs the project's own checks on their bad inputs (the XOR pairs among them),
 | `make signoff` | everything from a clean checkout: A0's layout to GDS, B0 from it, the views of both, both whole sign-off runs and every own script with its bad input |
 | `make signoff-release` | `signoff run --release` for A0 and B0 side by side, on the build of `make signoff` |
 | `make size-breakdown`, `make placement-picture` | placed cells by unit from the final database, and the README's placement picture |
-| `make tb-lanes5`, `make rtl-trace STREAM=N` | the bench's functional runs on a five-lane copy of the top, and a cycle trace of a latency stream in the RTL against the reference model |
+| `make tb-lanes3`, `make tb-lanes5`, `make rtl-trace STREAM=N` | every bench run on a three-lane and a five-lane copy of the top, counts that are not offered and fail their rates, and a cycle trace of a latency stream in the RTL against the reference model |
 
 ## Layout of the repository
 
