@@ -121,11 +121,14 @@ Port budgets count from the mean clock arrival at the block's registers. Every p
    * - ``scan_in[15]``, ``scan_out[15]``
      - 4 ns (40% of ``clk_reg``), with ``scan_en`` low
      - 4 ns each way
+   * - ``scan_en``
+     - held low
+     - 4 ns against ``clk_core``, at the clock gates' test enable
 
 Scan
 ----
 
-Full scan with 16 chains: chains 0 to 14 hold the ``clk_core`` registers and chain 15 the ``clk_reg`` registers, and no chain crosses a clock domain. In functional mode ``scan_en`` is held low. In shift mode both clocks run at 10 ns with ``scan_en`` high. The chains invert, because the kit's scan flop has only an inverted output, so a chain of n flops shifts out the complement of its input when n is odd. The spare flops are in the chains in both revisions, and B0 uses one of them as the ``STATUS.DEAD_SUBSCRIPTION`` register, so B0's chains have the same members and order as A0's.
+Full scan with 16 chains: chains 0 to 14 hold the ``clk_core`` registers and chain 15 the ``clk_reg`` registers, and no chain crosses a clock domain. In functional mode ``scan_en`` is held low. In shift mode both clocks run at 10 ns with ``scan_en`` high, and the shift constraints time every register, those behind clock gates included. The chains invert, because the kit's scan flop has only an inverted output, so a chain of n flops shifts out the complement of its input when n is odd. The spare flops are in the chains in both revisions, and B0 uses one of them as the ``STATUS.DEAD_SUBSCRIPTION`` register, so B0's chains have the same members and order as A0's.
 
 B0 stepping
 -----------
@@ -138,6 +141,9 @@ B0 is a metal-only respin of A0. Every cell, filler and tap has A0's master, pla
    * - item
      - A0
      - B0
+   * - ``ID``
+     - 0x45524701
+     - 0x45524701, the same, so software knows the revision from the part
    * - sequence number after 2^32-1
      - 0
      - 1
