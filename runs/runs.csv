@@ -38,3 +38,5 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,placed_cells,note
 037,hold_placement_status_repeater,ebe286b and 985aa4f (scratch folders on run 035's ECO database and run 034's A0),second ECO pass repair only (route stopped); B0 re-tie and route,+20.4 at SS in the repair's estimate after hold repair,0.0 (estimate),+8.7 at SS; +8.0 at FF (estimate),0,0 router violations (B0),,,16 hold buffers and none on an eg*_ready input; B0 status event through two spare inverters (slew 179.5 ps at the NOR2 against 329.8); landing route in 5 of 5 rounds
 038,clean_run_c7d1cf8,c7d1cf8 (clean checkout; make signoff THREADS=10),A0 and B0 to sign-off,+11.2 at SS (A0 sign-off); +12.6 (B0),0,+7.4 at FF (A0 and B0),0,1 router marker in B0 (M2 corner spacing at a held landing),13276,77250,A0 SIGNOFF PASS; B0 SIGNOFF FAIL on routing; size breakdown failed on the register skew buffers; exit 2 after 272 min; groute and routed databases identical to run 034
 039,release_1_1,4d1286f (clean checkout; make signoff THREADS=10 SIGNOFF_RECORD=--record; then make signoff-release),A0 and B0 to sign-off and --release,+11.2 at SS (A0 and B0),0,+7.4 at FF (A0 and B0),0,0 router violations (A0 and B0),13276,77250,Release 1.1: A0 SIGNOFF PASS (28); B0 SIGNOFF PASS (29); XOR identical; own scripts pass; exit 0 after 288 min; A0 identical to run 038 to the byte; B0 landing check routed one A0 net again; --release PASS for A0 (29) and B0 (30) with record 23 of 23
+040,four_faults_layout,f1cf6a3 (clean checkout; make signoff THREADS=10 SIGNOFF_RECORD=--record),A0 and B0 to sign-off,+11.3 at SS (A0 and B0),0,+8.0 (A0 and B0),0,1 router marker in B0 (M2 min area at a held landing),13171,not counted,A0 SIGNOFF FAIL on clocks (slew 64.6 ps at TT); B0 SIGNOFF FAIL on clocks routing drc; exit 2 after 326 min
+041,bench_faults,a4a6634 (make tb-sim; b0-tb-sim; tb-lanes3; tb-lanes5; ci-flow),bench and constraint checks,not timed,not timed,not timed,not routed,not run,not placed,not counted,new checks fail on release 1.1 RTL and pass now; 3 lanes 6.007 and 5 lanes 5.273 cycles per event

@@ -10,6 +10,11 @@ The ports, registers and message format are given in the Interface document, the
 
 ## Status
 
+The RTL, constraints and flow of `f1cf6a3` mend four faults: a clear that met a core reset erased its loss report, the first report was sent after 12 cycles when the buy report was dropped, `in_ready` took a beat at the core reset's first edge, and shift-mode timing left out every register behind a clock gate. Their layout, run 040 (`runs/040_four_faults_layout.rst`), is not signed off: A0 fails `clocks` on the register clock slew at TT (64.6 ps against 60 on 9 pins), and B0 fails the same and `routing` and `drc` on one M2 minimum-area shape of `spare_loop_2_low` at a held landing. Each miss stands in `signoff/pending`. The bench checks for the faults and the lane counts are in run 041 (`runs/041_bench_faults.rst`). The ECO scripts and patches of release 1.1 are all still used by this flow, so none is kept outside the build. Release 1.1 below remains the last signed-off layout, of the RTL before these mends.
+
+Open since run 040, besides the items below: the clock slew and B0's landing marker; the report latency is shown on the testbench's named streams only (`report-latency`); three and five lanes miss their rates and are not offered (run 041).
+
+
 Release 1.1 is commit `4d1286f` (tag `release-1.1`). Run 039 (`runs/039_release_1_1.rst`) is one `make signoff THREADS=10 SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record` on a clean checkout of that commit with an empty `build/` and an empty `HOME`, not stopped or resumed, followed by `make signoff-release SIGNOFF_THREADS=6` on the same build. `make signoff` exited with status 0 after 288 minutes. The four verdicts:
 
     SIGNOFF PASS erg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
