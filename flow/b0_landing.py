@@ -39,6 +39,8 @@ VIA = "VIA12"
 # VIA12's enclosures (asap7_tech_1x_201209.lef): M1 18 x 22 nm, M2 28 x 18 nm
 M1_HALF = (9, 11)
 M2_HALF = (14, 9)
+# a held landing grown on M2: a 38 x 18 nm bar, over M2's minimum area of 666 nm2
+GROWN_HALF = (19, 9)
 
 
 def fail(text):
@@ -300,7 +302,7 @@ def prepare():
     def hold(entry):
         """Enters a held landing's enclosures among the shapes that later landings keep clear of."""
         for point in entry["points"]:
-            for layer, half in (("M1", M1_HALF), ("M2", M2_HALF)):
+            for layer, half in (("M1", M1_HALF), ("M2", GROWN_HALF if entry.get("grown") else M2_HALF)):
                 box = box_around(point, half)
                 for key in buckets(box):
                     nearby.setdefault(key, []).append((layer, box, entry["net"]))
@@ -315,6 +317,10 @@ def prepare():
             if line.strip():
                 pin, step = line.split()
                 forced[pin] = forced.get(pin, -1) + int(step)
+    grow_path = os.environ.get("B0_LANDING_GROW")
+    grown = set()
+    if grow_path and os.path.exists(grow_path):
+        grown = {line.strip() for line in open(grow_path) if line.strip()}
     a0_vias = {}
     touched = []
     for name in names:
@@ -389,6 +395,11 @@ def prepare():
             else:
                 fail(f"{plain(inst)}/{pin} is on {plain(a0_net.getName())} in A0 but no VIA12 of that net lands on it")
             counts[entry["kind"]] += 1
+            if key in grown:
+                if entry["kind"] not in ("a0", "inside", "new"):
+                    fail(f"{key} is to be grown on M2 but is not a held landing")
+                entry["grown"] = True
+                entry["boxes"] = [list(box_around(p, GROWN_HALF)) for p in entry["points"]]
             if entry["kind"] in ("a0", "inside", "new"):
                 hold(entry)
             landings.append(entry)
@@ -588,6 +599,11 @@ def export():
             for point in entry["points"]:
                 out.write(f"path M1 ROUTED\npoint {point[0]} {point[1]}\nvia {VIA}\n")
                 vias += 1
+                if entry.get("grown"):
+                    # a routed M2 wire keeps half its width past each end point
+                    reach = GROWN_HALF[0] - M2_HALF[1]
+                    out.write(f"path M2 ROUTED\npoint {point[0] - reach} {point[1]}\n"
+                              f"point {point[0] + reach} {point[1]}\n")
         out.write("end\n")
     out.close()
     print(f"landing export: {len(nets)} nets, {vias} held VIA12s, "

@@ -72,9 +72,16 @@ proc landing_route {groute} {
 # cycle's last round, flow/b0_landing_check.tcl therefore runs the router's checker around the
 # held landings with them encoded as the touched nets' VIA12s, and every A0 net in a marker with
 # a touched net is routed again with the touched nets in the next cycle, up to landing_cycles
-# cycles. Markers of touched nets alone, which the scratch route has already checked, and markers
-# of A0's nets alone are counted, not acted on; the sign-off's routing check judges the layout.
-set landing_cycles 3
+# cycles. Markers of A0's nets alone are counted, not acted on.
+#
+# The scratch route sees a held landing as a block pin and adds no metal to it, so where the
+# router reaches it by a VIA23 from M3 the M2 is the two via enclosures alone (run 040's B0:
+# spare_loop_2_low at (71.217, 210.645) um, 504 nm2 against M2's minimum area of 666 and no 5 nm
+# end cap on V1). A minimum-area marker on M2 at a held landing therefore grows that landing's M2
+# to a 38 nm bar on its track in the next cycle, in the scratch design as in the exported wiring.
+# Other markers of touched nets alone, which the scratch route has checked, are counted and noted;
+# the sign-off's routing check judges the layout.
+set landing_cycles 4
 proc landing_names {path} {
   set names {}
   set handle [open $path]
@@ -115,11 +122,21 @@ proc landing_check {cycle} {
   if {[llength $markers] != 8 * $count} {
     error "landing check: [expr {[llength $markers] / 8}] of $count markers read in $report"
   }
+  set handle [open $report.at]
+  set at [split [string trimright [read $handle] \n] \n]
+  close $handle
+  if {$count && [llength $at] != $count} {
+    error "landing check: [llength $at] landing lines for $count markers in $report.at"
+  }
+  set grown [landing_names_grown]
+  set grow {}
+  set index -1
   set found {}
   set alone 0
   set others 0
   set fixed 0
   foreach {all type srcs x1 y1 x2 y2 layer} $markers {
+    incr index
     set mine {}
     set theirs {}
     set cells {}
@@ -140,7 +157,20 @@ proc landing_check {cycle} {
       incr fixed
       note "landing check $cycle: $type on $layer at ($x1, $y1) um between [join $mine {, }] and [join $cells {, }], not acted on"
     } elseif {![llength $theirs]} {
-      incr alone
+      set pins [lindex $at $index]
+      set new {}
+      foreach pin $pins {
+        if {$pin ni $grown && $pin ni $grow} {
+          lappend new $pin
+        }
+      }
+      if {$type eq "Min Area" && $layer eq "M2" && [llength $new]} {
+        lappend grow {*}$new
+        note "landing check $cycle: $type on $layer at ($x1, $y1) um of [join $mine {, }], M2 grown at [join $new {, }]"
+      } else {
+        incr alone
+        note "landing check $cycle: $type on $layer at ($x1, $y1) um of [join $mine {, }], not acted on"
+      }
     } else {
       foreach name $theirs {
         if {[lsearch -exact $found $name] < 0} {
@@ -150,19 +180,32 @@ proc landing_check {cycle} {
       note "landing check $cycle: $type on $layer at ($x1, $y1) um between [join $mine {, }] and [join $theirs {, }]"
     }
   }
-  note "landing check $cycle: $count markers near held landings, [llength $found] A0 nets in a marker with a touched net, $fixed markers between a touched net and a cell, $alone markers of touched nets alone and $others of A0's nets alone not acted on"
-  return $found
+  if {[llength $grow]} {
+    set handle [open $::env(B0_LANDING_GROW) a]
+    puts $handle [join $grow \n]
+    close $handle
+  }
+  note "landing check $cycle: $count markers near held landings, [llength $found] A0 nets in a marker with a touched net, [llength $grow] held landings grown on M2, $fixed markers between a touched net and a cell, $alone markers of touched nets alone and $others of A0's nets alone not acted on"
+  return [list $found [llength $grow]]
+}
+proc landing_names_grown {} {
+  set handle [open $::env(B0_LANDING_GROW)]
+  set pins [split [string trim [read $handle]] \n]
+  close $handle
+  return $pins
 }
 proc landing_cycle {groute} {
   global landing_dir landing_cycles
   set block [ord::get_db_block]
   set ::env(B0_LANDING_REROUTE) $landing_dir/reroute.txt
   close [open $::env(B0_LANDING_REROUTE) w]
+  set ::env(B0_LANDING_GROW) $landing_dir/grown.txt
+  close [open $::env(B0_LANDING_GROW) w]
   set rerouted {}
   for {set cycle 1} {$cycle <= $landing_cycles} {incr cycle} {
     set rounds [landing_route $groute]
-    set found [landing_check $cycle]
-    if {![llength $found]} {
+    lassign [landing_check $cycle] found grown
+    if {![llength $found] && !$grown} {
       foreach name $rerouted {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -182,7 +225,7 @@ proc landing_cycle {groute} {
     }
     close $handle
   }
-  error "after $landing_cycles cycles the check still finds A0 nets in a marker with a touched net: [join $found {, }]"
+  error "after $landing_cycles cycles the check still finds A0 nets in a marker with a touched net or a held landing to grow: [join $found {, }]"
 }
 
 # encode the exported wiring into the touched nets of this session's database

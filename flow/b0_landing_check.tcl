@@ -23,7 +23,8 @@ foreach line [split [read $handle] \n] {
   set net [$bterm getNet]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [string map {\\ {}} $inst_name]/$pin]
     }
   }
   odb::dbBTerm_destroy $bterm
@@ -54,6 +55,7 @@ foreach point $points {
   dict lappend squares "[expr {$x / $grid}] [expr {$y / $grid}]" $point
 }
 set out [open $::env(B0_LANDING_CHECK).new w]
+set at [open $::env(B0_LANDING_CHECK).at.new w]
 set windows 0
 set count 0
 set kept 0
@@ -88,17 +90,28 @@ dict for {square inside} $squares {
     set by1 [expr {round($y1 * $units)}]
     set bx2 [expr {round($x2 * $units)}]
     set by2 [expr {round($y2 * $units)}]
+    set pins {}
+    set close 0
     foreach point $inside {
-      lassign $point x y
+      lassign $point x y name
       if {$x >= $bx1 - $near && $x <= $bx2 + $near && $y >= $by1 - $near && $y <= $by2 + $near} {
-        puts $out $all
-        incr kept
-        break
+        set close 1
       }
+      if {$x >= $bx1 && $x <= $bx2 && $y >= $by1 && $y <= $by2} {
+        lappend pins $name
+      }
+    }
+    # one line a kept marker: the held landings inside its box
+    if {$close} {
+      puts $out $all
+      puts $at [join $pins]
+      incr kept
     }
   }
 }
 close $out
+close $at
+file rename -force $::env(B0_LANDING_CHECK).at.new $::env(B0_LANDING_CHECK).at
 file rename -force $::env(B0_LANDING_CHECK).new $::env(B0_LANDING_CHECK)
 file delete -force $::env(B0_LANDING_CHECK).window
 puts "landing check: $held held landings connected again, $nets nets encoded with $vias vias, $windows windows, $count markers, $kept of them within [expr {$near / double($units) * 1000}] nm of a held landing"

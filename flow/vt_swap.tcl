@@ -6,8 +6,8 @@
 # and the same layout but for the threshold-voltage layer, so a swap needs no placement or routing
 # and keeps the extracted parasitics. For every path within vt_swap_margin of failing at SS, each
 # combinational cell on its data path moves one flavour faster (R to L, L to SL), for a few passes.
-# Flops, clock gates, clock-network cells and cells of other types stay as they are, so the clock
-# tree and its skew do not change.
+# Flops, clock gates, clock-network cells and cells of other types stay as they are in these
+# swaps, so that they leave the clock tree alone; only the clock-slew swaps below touch leaf drivers.
 #
 # A session of its own, which flow/final.tcl starts once it has written the filled database and the
 # SPEF: the database is read again, because extraction drops the router's patches from the one in
@@ -126,7 +126,68 @@ proc slew_swap {limit margin report} {
   return $total
 }
 
-set flow_corners {SS FF}
+# Register clock-pin slew is judged at TT against 60 ps. At a leaf clock gate that drives a long
+# wire the slew at the far flops exceeded it (run 040: ICGx4 to 18 flops, 64.6 ps at TT, the same
+# in this session as in the sign-off command). Each leaf driver with a register clock pin over
+# clock_slew_target at TT therefore moves one flavour faster, for a few passes. The swap leaves
+# footprint and wires as they are, and its small change of those flops' clock arrival is covered
+# by the hold figures reported after it. The 5 ps below the limit are kept for the flops that
+# B0 may add to a clock leaf.
+set clock_slew_target 55.0
+proc clock_slew_swap {target report} {
+  set handle [open $report w]
+  set total 0
+  set fastest {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set swapped {}
+    foreach pin [sta::all_registers -clock_pins] {
+      set slew 0.0
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          set slew [expr {max($slew, [sta::Vertex_slew_scenes_string $vertex $edge [sta::find_scene TT] max 0 3])}]
+        }
+      }
+      if {$slew <= $target} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {$name in $swapped || $name in $fastest} continue
+        set master [[[sta::sta_to_db_inst $cell] getMaster] getName]
+        set next [vt_faster $master]
+        if {$next eq ""} {
+          lappend fastest $name
+          puts $handle [format "clock pass %d: %s %s has no faster flavour (%.1f ps at %s)" $pass $name $master $slew [get_full_name $pin]]
+          continue
+        }
+        replace_cell $name $next
+        puts $handle [format "clock pass %d: %s %s -> %s (%.1f ps at %s)" $pass $name $master $next $slew [get_full_name $pin]]
+        lappend swapped $name
+      }
+    }
+    set total [expr {$total + [llength $swapped]}]
+    if {![llength $swapped]} {
+      break
+    }
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [sta::all_registers -clock_pins] {
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [sta::Vertex_slew_scenes_string $vertex $edge [sta::find_scene TT] max 0 3]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+  }
+  puts $handle [format "clock swaps %d, worst register clock slew %.1f ps at TT at %s" $total $worst $worst_pin]
+  close $handle
+  return [list $total $worst $worst_pin]
+}
+
+set flow_corners {SS FF TT}
 source flow/platform.tcl
 source flow/settings.tcl
 set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
@@ -153,6 +214,10 @@ proc timing_summary {channel label} {
   flush $channel
 }
 timing_summary $summary "before threshold-voltage swaps "
+lassign [clock_slew_swap $clock_slew_target $reports/vt_clock_swaps.txt] clock_swaps clock_slew clock_slew_pin
+puts $summary [format "clock swaps %d for register clock slew over %.1f ps at TT, worst %.1f ps at %s" \
+  $clock_swaps $clock_slew_target $clock_slew $clock_slew_pin]
+timing_summary $summary "after clock swaps "
 set swaps [vt_swap $vt_swap_margin $reports/vt_swaps.txt]
 set slew_swaps [slew_swap $vt_slew_limit $vt_slew_margin $reports/vt_swaps.txt]
 puts $summary "threshold-voltage swaps $swaps for setup (margin $vt_swap_margin ps), $slew_swaps for slew (margin $vt_slew_margin ps)"
