@@ -123,7 +123,7 @@ proc landing_check {cycle} {
     error "landing check: [expr {[llength $markers] / 8}] of $count markers read in $report"
   }
   set handle [open $report.at]
-  set at [split [string trimright [read $handle] \n] \n]
+  set at [lrange [split [read $handle] \n] 0 end-1]
   close $handle
   if {$count && [llength $at] != $count} {
     error "landing check: [llength $at] landing lines for $count markers in $report.at"
