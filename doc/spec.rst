@@ -356,7 +356,9 @@ Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``erg_clock_gate`` on the wide da
 
 A register group behind one gate holds up to 273 flops spread over its unit, and a tree under such a gate clocks the gate several hundred picoseconds ahead of its flops, which every enable path loses. After placement each gate is therefore cloned by location, so that one copy serves at most 20 flops that lie within 30 um of each other (width plus height of their box) and is placed among them. The span bound keeps the clock slew at the flops within the 60 ps limit at TT, which groups of 20 flops over up to 114 um broke with 106.6 ps (run 013). The clones share the enable and test enable of the gate in the netlist. Before the clock tree every copy is sized to ``ICGx4_ASAP7_75t_R``, which drives its flops without buffers, and the tree is built for the two clock ports' nets only. The tree builder takes the gates for sinks with an insertion delay of their own and clocks them ahead of the ungated registers by about the gate's delay, 45 ps at SS on average in run 027, which brings the gated registers nearly level with the ungated ones. An enable path therefore loses the gate delay and its branch against a path between registers, 116 ps at SS on run 016's worst path, and that is where its remaining setup misses lay. The ECO on the routed database therefore clocks such a gate later, by a ``BUFx4f`` ahead of its clock pin (at most two), where the enable has less than 20 ps of setup slack at SS on the extracted parasitics, every path from the gate's registers keeps 40 ps after the added delay, and each of its registers that starts or ends a port path stays within 32 ps of the mean clock arrival at SS and FF, so that the port registers keep the 44.4 ps limit on their skew. The gate and its registers move later together: the enable gains the buffer's delay, paths from the registers lose it, paths into them gain it, and hold is repaired afterwards in both modes.
 
-The ECO's incremental route costs setup against the resizer's estimate: in run 023 its repair estimated +20.0 ps at SS and read -5.0 ps once routed and extracted, and the sign-off command then failed three outputs by up to 11.0 ps and one far-load buffer's input on slew (323 ps against 320), while run 022's route of the same files had passed. The final stage therefore ends with threshold-voltage swaps on the extracted parasitics (``flow/vt_swap.tcl``, a session of its own after extraction). The kit's cells come in R, L and SL flavours with one footprint, the same pins and the same layout but for the threshold-voltage layer, so a swap moves no cell and changes no wire. Each combinational cell on a data path within 20 ps of failing setup at SS moves one flavour faster, and so does the driver of each net whose slew at SS comes within 20 ps of the 320 ps limit; flops, clock gates and clock-network cells keep their flavour, so the tree and its skew do not change. On run 023's ECO database (run 024) the stage swapped 159 cells for setup and one for slew.
+The ECO's incremental route costs setup against the resizer's estimate: in run 023 its repair estimated +20.0 ps at SS and read -5.0 ps once routed and extracted, and the sign-off command then failed three outputs by up to 11.0 ps and one far-load buffer's input on slew (323 ps against 320), while run 022's route of the same files had passed. The final stage therefore ends with threshold-voltage swaps on the extracted parasitics (``flow/vt_swap.tcl``, a session of its own after extraction). The kit's cells come in R, L and SL flavours with one footprint, the same pins and the same layout but for the threshold-voltage layer, so a swap moves no cell and changes no wire. Each combinational cell on a data path within 20 ps of failing setup at SS moves one flavour faster, and so does the driver of each net whose slew at SS comes within 20 ps of the 320 ps limit; flops, clock gates and clock-network cells keep their flavour in these swaps. On run 023's ECO database (run 024) the stage swapped 159 cells for setup and one for slew.
+
+The span bound on a gate's group is set at placement, and the flops then move in legalization and repair, so a few leaves end longer than planned. In run 040 one ``ICGx4_ASAP7_75t_R`` drove 18 flops whose clock pins read up to 64.6 ps at TT against the limit of 60, the same figure in the flow and in the sign-off command. Before its setup swaps the final stage therefore reads the slew at every register clock pin at TT, and the driver of each pin over 55 ps moves one flavour faster, for up to three passes. The 5 ps below the limit are kept for the flops that B0 may add to a leaf. Such a swap makes the gate's flops clock a few picoseconds earlier, and the hold and setup figures that the stage reports afterwards include it.
 
 The ten SRAM clock pins are taken off the tree while it is built, because the tree builder would give the macros a subtree of their own. Each pin is then driven by a buffer of its own beside the macro, fed from the tree two levels above the leaf buffer of the nearest ungated register through a ``BUFx12f_ASAP7_75t_R`` repeater at that upper net's load nearest the macro, so that the wire to the macro, up to 92 um, does not load the upper net. Fed directly, the buffers hung up to 85 um of wire on the three level-3 nets that clock the macros, and the level below came out 12 to 20 ps late at SS. The macros are therefore clocked ahead of the registers that launch into them, by about two buffer stages, which covers the SRAM inputs' hold time without the five hold buffers an input that the first pass needed (about 4,300 on 868 inputs), and gives the read data the same time. The setup paths into the macros lose it, and the flow times them with the rest.
 
@@ -439,9 +441,9 @@ The requirements estimate about 50,000 placed cells, 24,000 of them in the build
      - 13,671
      -
 
-``make size-breakdown`` gives these figures from the final database (``scripts/size_breakdown.py``). Registers, clock gates and macros are assigned by their hierarchical names. A cell without a unit in its name takes the unit that most of its loads have, nearest first, or the unit of its drivers where no load has one, so logic between two units is counted with the unit whose registers it feeds. Hold buffers are classed by the endpoint at the end of their chain, as the clock tree stage reports them, and the ECO's hold and repair buffers are told apart by the ECO's input database. The script fails if more than 1 in 2,000 placed cells are left without a unit. The release 1.1 changes remove 224 registers of the start masks and most of the hold buffers (runs 028 and 030). Release 1.1's A0 (run 038, whose clean run signs A0 off) places 77,250 cells, 4,535 fewer than release 1.0, and fills 52.1% of the core. The units' own logic is 63,170 cells. The hold buffers of the clock tree stage and the ECO together fall from 5,266 to 1,228.
+``make size-breakdown`` gives these figures from the final database (``scripts/size_breakdown.py``). Registers, clock gates and macros are assigned by their hierarchical names. A cell without a unit in its name takes the unit that most of its loads have, nearest first, or the unit of its drivers where no load has one, so logic between two units is counted with the unit whose registers it feeds. Hold buffers are classed by the endpoint at the end of their chain, as the clock tree stage reports them, and the ECO's hold and repair buffers are told apart by the ECO's input database. The script fails if more than 1 in 2,000 placed cells are left without a unit. The release 1.1 changes remove 224 registers of the start masks and most of the hold buffers (runs 028 and 030). Release 1.1's A0 (run 038, whose clean run signs A0 off) places 77,250 cells, 4,535 fewer than release 1.0, and fills 52.1% of the core. The units' own logic is 63,170 cells. The hold buffers of the clock tree stage and the ECO together fall from 5,266 to 1,228. Release 1.2's A0 (run 042) places 76,738 cells at 51.8% of the core, of which 63,250 are the units' own logic and 902 hold buffers.
 
-.. list-table:: Placed cells of release 1.1 (run 038)
+.. list-table:: Placed cells of release 1.2 (run 042)
    :header-rows: 1
 
    * - part
@@ -449,64 +451,64 @@ The requirements estimate about 50,000 placed cells, 24,000 of them in the build
      - area (um2)
      - content
    * - builder lanes, four
-     - 26,655
-     - 4,718
-     - 6,424 to 7,134 a lane; with their dispatch and egress shares 8,986 to 9,720
+     - 26,620
+     - 4,715
+     - 6,415 to 7,088 a lane; with their dispatch and egress shares 8,980 to 9,654
    * - egress, four ports
-     - 10,097
-     - 1,464
-     - 2,522 to 2,526 a port, with the start rule's wait flags and tags
+     - 10,118
+     - 1,461
+     - 2,526 to 2,533 a port, with the start rule's wait flags and tags
    * - dispatch
-     - 283
-     - 49
-     - 36 to 61 a lane and 87 shared
+     - 391
+     - 61
+     - 32 to 194 a lane and 88 shared
    * - session context
-     - 17,461
-     - 3,260
-     - banks 6,610, tracking 3,455, loops 1,780, lost-message record and table access 5,616
+     - 17,466
+     - 3,261
+     - banks 6,746, tracking 3,322, loops 1,771, lost-message record and table access 5,627
    * - ingress
-     - 5,042
+     - 5,046
      - 1,289
      -
    * - destination expansion
-     - 914
-     - 137
+     - 897
+     - 136
      -
    * - control and register port
-     - 1,566
+     - 1,561
      - 273
-     - control 1,398, register port 162, reset synchronizers 6
+     - control 1,393, register port 162, reset synchronizers 6
    * - feed stages
-     - 1,152
+     - 1,151
      - 239
      -
    * - clock tree
-     - 2,274
-     - 587
-     - 1,533 clock-gate clones, 721 buffers, 20 SRAM clock buffers and repeaters
+     - 2,006
+     - 514
+     - 1,321 clock-gate clones, 665 buffers, 20 SRAM clock buffers and repeaters
    * - hold buffers of the clock tree stage
-     - 907
-     - 89
-     - 661 on logic, 130 on register data inputs, 116 on scan inputs
+     - 781
+     - 77
+     - 585 on logic, 117 on register data inputs, 79 on scan inputs
    * - ECO
-     - 608
-     - 64
-     - 202 clock-gate skew buffers; 321 hold buffers (204 logic, 77 scan inputs, 40 data inputs); 55 far-load buffers; 22 repair buffers; 8 register skew buffers
+     - 259
+     - 29
+     - 76 clock-gate skew buffers; 121 hold buffers (77 logic, 34 scan inputs, 10 data inputs); 33 far-load buffers; 17 repair buffers; 12 register skew buffers
    * - timing repair
-     - 6,096
-     - 635
-     - 5,388 from placement, 684 for slew, capacitance and fanout, 24 for setup
+     - 6,262
+     - 645
+     - 5,560 from placement, 655 for slew, capacitance and fanout, 47 for setup
    * - port buffers
-     - 1,757
-     - 129
+     - 1,742
+     - 128
      -
    * - spares
      - 2,438
      - 343
      - 46 clusters with their tie cells
    * - total
-     - 77,250
-     - 13,276
+     - 76,738
+     - 13,171
      -
 
 The corrected planned size of the block is therefore about 77,000 placed cells: 63,000 of the units' own logic (26,700 of them in the four lanes), about 2,300 of clock tree, 1,200 hold buffers, 6,100 buffers of timing repair, 1,800 port buffers, 2,400 spares and a few hundred ECO buffers, against the requirements' estimate of about 50,000, which stands as ``size-estimate`` in ``signoff/pending``.
@@ -632,6 +634,6 @@ M1 is an in-cell layer, so the XOR requires B0's M1 to equal A0's, while the rou
 
 B0 therefore routes its touched nets in a scratch design (``flow/b0_landing.tcl``, ``flow/b0_landing.py``, ``flow/b0_scratch.tcl``) in which nothing else can move: every other net in the touched nets' region is special, its wiring held as special wires, so no untouched net is rerouted. Each pin at which one of A0's VIA12s reaches past the pin keeps that VIA12, since only the same via keeps A0's M1 there; the scratch design has a block pin on M2 at its top enclosure, and the router joins it there. Every other pin is left to the router, and a pin at which the router's VIA12 reaches past the pin is held in the next round inside the pin, at A0's landing if that lies inside, else at a VIA12 point on an M2 track whose enclosure lies inside the pin. A held landing at which the router reports a rule violation moves to the pin's next such point. Up to eight rounds are run (five until release 1.1, whose status change needed all five on run 034's A0); the touched nets' wiring and the held VIA12s are then encoded into B0's database, and the plain incremental route stands in if the rounds fail. Tried on run 022's A0 before run 023, round 1 held 64 of A0's VIA12s and left 31 of the router's landings past their pins (31 M1 shapes in the XOR, all at those pins), round 2 held those 31 inside and left one landing past its pin and two violations at one held landing, and round 3 ended with no violation and no landing past a pin; the XOR of that B0 against run 022's A0 passed on all 18 layers, and in run 023 ``make b0-xor`` passed too (three rounds, 66 of A0's VIA12s held and 29 landings held inside their pins). The scratch design holds the router's patches (``RECT``) of the other nets as well, read from a DEF of B0's database, since the database's wire path iterator leaves them out; without them (run 023) one rerouted net passed a patch of an untouched net too closely and the sign-off command's routing check found one M2 corner spacing. A landing held inside a pin is a fixed shape, and the router compares no fixed shape with another, so a held landing must itself keep clear of the held nets: only points whose VIA12 keeps the M2 end-to-end spacing (31 nm) along the track and the line spacing (18 nm) across it, and the M1 line spacing (18 nm), from every other net's M1 and M2 shapes are offered, and the stage fails if one of the chosen landings is nearer than that to another. Without this (run 025) one landing held inside the output pin of a spare NAND2 lay 18 nm from a neighbouring net's VIA23 on the same M2 track, and the sign-off command's LVS found the short. Pin access with the setting found an access point for each of the 312,159 standard-cell pins.
 
-The same blind spot holds the other way round: a landing held at one of A0's VIA12s is a block pin of the scratch design, and the other nets' A0 wiring is held, so the router checks neither against the other. Where A0's wire of a touched net ran on past such a VIA12 and B0's route ends there, the via's M2 enclosure can form a corner that A0's layout did not have. In run 038's B0 the held VIA12 of ``spare_loop_3_low`` at (83.421, 211.455) um ended 13 nm across and 18 nm along from the line end of ``_017184_``, the scratch route reported no violation, and the sign-off command's routing check found one M2 corner spacing there. After the last round of a cycle, ``flow/b0_landing_check.tcl`` therefore turns each held landing back into a VIA12 of its net on the cell pin, encodes the exported wiring, and runs the router's checker over 10 um squares around the held landings, keeping the markers within 500 nm of one; the checker takes memory by the window's area (40 GB over that run's region of 81 by 147 um, 2.4 GB over the 17 squares). Every A0 net in such a marker with a touched net loses its wiring and is routed with the touched nets in the next cycle, its own pins landing as theirs do, up to three cycles. On run 038's A0 the check of the first cycle found that one marker and nothing else near a held landing; in the second cycle ``_017184_`` was routed with the 59 touched nets, the check found no marker, and the layout XOR of that B0 against run 038's A0 passed (a trial before run 039, in a folder of its own).
+The same blind spot holds the other way round: a landing held at one of A0's VIA12s is a block pin of the scratch design, and the other nets' A0 wiring is held, so the router checks neither against the other. Where A0's wire of a touched net ran on past such a VIA12 and B0's route ends there, the via's M2 enclosure can form a corner that A0's layout did not have. In run 038's B0 the held VIA12 of ``spare_loop_3_low`` at (83.421, 211.455) um ended 13 nm across and 18 nm along from the line end of ``_017184_``, the scratch route reported no violation, and the sign-off command's routing check found one M2 corner spacing there. After the last round of a cycle, ``flow/b0_landing_check.tcl`` therefore turns each held landing back into a VIA12 of its net on the cell pin, encodes the exported wiring, and runs the router's checker over 10 um squares around the held landings, keeping the markers within 500 nm of one; the checker takes memory by the window's area (40 GB over that run's region of 81 by 147 um, 2.4 GB over the 17 squares). Every A0 net in such a marker with a touched net loses its wiring and is routed with the touched nets in the next cycle, its own pins landing as theirs do, up to four cycles. The router also adds no metal to a block pin, so where it reaches a held landing by a VIA23 from M3, the M2 there is the two vias' enclosures alone, 504 nm2 against M2's minimum area of 666 nm2 and without V1's 5 nm end cap on M2 (run 040's B0, ``spare_loop_2_low`` at (71.217, 210.645) um, which the sign-off command's routing and DRC checks failed). A minimum-area marker on M2 of a touched net alone at a held landing therefore grows that landing's M2 to a 38 by 18 nm bar on its track in the next cycle, as the block pin of the scratch design and as a wire in the exported wiring. Other markers of touched nets alone, which the scratch route has checked, are noted and left to the sign-off command. On run 038's A0 the check of the first cycle found that one marker and nothing else near a held landing; in the second cycle ``_017184_`` was routed with the 59 touched nets, the check found no marker, and the layout XOR of that B0 against run 038's A0 passed (a trial before run 039, in a folder of its own).
 
 B0 has its own sign-off configuration (``signoff/erg_b0.toml``) with the same limits, the B RTL and bench, and a ``[frozen]`` table that holds ports, the clock tree, placement, the base layers, pins and their order and the outline to A0's final database, with goals of zero cells added, removed, resized or moved. ``make b0-xor`` compares the front-end and in-cell layers of the two GDS files.

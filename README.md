@@ -10,78 +10,75 @@ The ports, registers and message format are given in the Interface document, the
 
 ## Status
 
-The RTL, constraints and flow of `f1cf6a3` mend four faults: a clear that met a core reset erased its loss report, the first report was sent after 12 cycles when the buy report was dropped, `in_ready` took a beat at the core reset's first edge, and shift-mode timing left out every register behind a clock gate. Their layout, run 040 (`runs/040_four_faults_layout.rst`), is not signed off: A0 fails `clocks` on the register clock slew at TT (64.6 ps against 60 on 9 pins), and B0 fails the same and `routing` and `drc` on one M2 minimum-area shape of `spare_loop_2_low` at a held landing. Each miss stands in `signoff/pending`. The bench checks for the faults and the lane counts are in run 041 (`runs/041_bench_faults.rst`). The ECO scripts and patches of release 1.1 are all still used by this flow, so none is kept outside the build. Release 1.1 below remains the last signed-off layout, of the RTL before these mends.
+Commit `c64aa5a` is the candidate for release 1.2. It mends four faults of release 1.1: a clear that met a core reset erased its loss report, the first report was sent after 12 cycles when the buy report was dropped, `in_ready` took a beat at the core reset's first edge, and shift-mode timing left out every register behind a clock gate. The bench checks that fail on release 1.1's RTL and constraints and pass on the mended ones are in run 041 (`runs/041_bench_faults.rst`).
 
-Open since run 040, besides the items below: the clock slew and B0's landing marker; the report latency is shown on the testbench's named streams only (`report-latency`); three and five lanes miss their rates and are not offered (run 041).
+Run 042 (`runs/042_release_1_2.rst`) is `make signoff THREADS=10 SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record` of commit `1488c81`. It ran in the build folder of run 040, a clean-checkout `make signoff` of `f1cf6a3` with an empty `build/` and an empty `HOME` that failed on the clock slew and one B0 landing (`runs/040_four_faults_layout.rst`). The stages from synthesis to the ECO kept run 040's databases, because their inputs are byte-identical in the two commits, and make ran the final stage, the GDS, B0, the views, both sign-off runs and every own script again. `make signoff` exited with status 2 after 138 minutes, only because the four rows that run 040 had left in `signoff/pending` no longer had anything under them; every check under them passed. The rows were removed in `c64aa5a`. `make signoff-release` was started on the same build, but the machine was replaced before it ended, its build folder with it, and its verdicts were not read. The verdicts of `make signoff`:
 
+    SIGNOFF FAIL erg (not signed off): 26 passed; failed: clocks
+    SIGNOFF FAIL erg_b0 (not signed off): 25 passed; failed: routing, drc, clocks
+    fail pending/slew/func/TT: nothing fails under the pending row erg:clocks:slew/func/TT: remove the row
 
-Release 1.1 is commit `4d1286f` (tag `release-1.1`). Run 039 (`runs/039_release_1_1.rst`) is one `make signoff THREADS=10 SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record` on a clean checkout of that commit with an empty `build/` and an empty `HOME`, not stopped or resumed, followed by `make signoff-release SIGNOFF_THREADS=6` on the same build. `make signoff` exited with status 0 after 288 minutes. The four verdicts:
+Release 1.2 is therefore not signed off: no run has yet given SIGNOFF PASS with the pending list of `c64aa5a`, and `runs/signoff.csv` still holds run 039's record. `make signoff` passed every own script on A0 and B0 (target checks, scan shift, four-state reset simulation, size breakdown, each with its bad input) and the layout XOR of A0 and B0 (`XOR PASS: every front-end and in-cell layer is identical`). The ECO scripts and patches of release 1.1 are all still used by this flow, so none is kept outside the build.
 
-    SIGNOFF PASS erg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS erg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (--release)
-    SIGNOFF PASS erg_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS erg_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults              (--release)
+What release 1.2 changes against release 1.1 (run 039):
+- RTL (`ca5462b`): `erg_ctrl` keeps a flag from a core reset until a performed `STATUS` read, and while it is set `CLEAR_LOST` and `STATUS` writes leave the loss report alone. Dispatch takes reports ahead of drop copies. `in_ready` is masked by the synchronized core reset. The B RTL patch carries the same changes.
+- Constraints (`ca5462b`, `f1cf6a3`): shift mode holds the scan flops' SE pins by case analysis instead of `scan_en`, so the registers behind clock gates are clocked and timed, and `scan_en` is timed at the gates with 40% of the shift clock. `make ci-flow` fails on an unconstrained endpoint in shift mode again.
+- Clock tree stage (`98bab66`): scan chain ends are picked after the crossings' and resets' first stages are left out.
+- Final stage (`263b62d`): each leaf clock driver with a register clock pin over 55 ps at TT moves one threshold-voltage flavour faster (19 swaps on 18 clock gates in run 042).
+- B0 (`263b62d`, `1488c81`): the landing route grows a held landing's M2 to a 38 nm bar where the router's checker finds a minimum-area shape there.
+- Size: 76,738 placed cells against 77,250, 51.8% utilization against 52.1%.
 
-Both revisions are signed off and released by the sign-off command; the `--release` runs held the figures to `runs/signoff.csv` (`record`, 23 of 23 items on each). The open items below are targets that the sign-off command does not judge as the requirements state them, and weaknesses found on the way.
+Each figure below is run 042's unless the cell names another run.
 
-`make signoff` passed every own script on A0 and B0 (target checks, scan shift, four-state reset simulation, size breakdown, each with its bad input) and the layout XOR of A0 and B0 (`XOR PASS: every front-end and in-cell layer is identical`). `runs/signoff.csv` holds the figures of that run's `--record`.
-
-What release 1.1 changes against release 1.0 (run 027):
-- RTL: the start rule (commit `63be1ae`, `runs/028_start_rule.rst`). A session's first beat enters its port buffer at once and waits there, with `eg{p}_valid` low, until the session's previous first beat has left another port. The chained-session streams took release 1.0's RTL to 30 cycles; release 1.1 gives 10 against the goal of 11.
-- Clock tree stage: register leaves on the gate tree, the scan chains stitched again along the built tree and started and ended near the mean clock arrival, and hold repair with the kit's delay cells (`runs/030_hold_buffers.rst`).
-- ECO: its route in sessions of its own past pins without access (`runs/033_eco_pin_access.rst`), a second pass on the routed database, hold repair that first keeps 40 ps of setup room, and later clocks for the `wait_start` registers within the port room (runs 035 to 037).
-- B0: the status event through two spare inverters (run 037), and the landing route's check of held landings against other nets' wiring (run 038).
-- Size: 77,250 placed cells against 81,785, 52.1% utilization against 53.0%, 1,228 hold buffers against 5,266.
-
-Each figure below is run 039's (commit `4d1286f`) unless the cell names another run.
-
-| target | limit | A0 (run 039) | B0 (run 039) | source |
+| target | limit | A0 (run 042) | B0 (run 042) | source |
 |---|---|---|---|---|
-| clk_core setup at SS, 5% OCV, 25 ps uncertainty | slack at least 0 | +11.2 ps (`eg2_ready` to `u_egress.g_port[0].g_active.g_entry[1].wait_start_reg`) | +11.2 ps, the same endpoint; wrap loops +46.1 ps and more | `slack` |
-| setup at TT and FF, shift mode | slack at least 0 | +121.0 ps at TT, +170.8 ps at FF; shift +5.51 ns at SS | +121.0 ps at TT, +171.3 ps at FF; shift +5.51 ns at SS | `slack` |
-| hold at SS, TT and FF, func and shift, 8 ps uncertainty | slack at least 0 | +8.3 ps at SS, +13.6 ps at TT, +7.4 ps at FF | +8.3 ps at SS, +13.6 ps at TT, +7.4 ps at FF | `slack` |
-| full fan-out rate, four lanes | at most 5 cycles per event | 4.500 random mix, 4.501 shared drop-copy session, 4.501 self-match | the same on the B bench | `bench`, `test=workload` |
-| report latency, idle, rated and chained sessions | at most 11 cycles | 10 idle, 10 rated, 10 chained (30 on release 1.0's RTL, run 028) | the same | `bench`, goals |
+| clk_core setup at SS, 5% OCV, 25 ps uncertainty | slack at least 0 | +10.5 ps (`eg3_ready` to `u_egress.g_port[3].g_active.read_copy[1]_reg`) | +11.6 ps, the same endpoint; wrap loops +31.5 ps and more | `slack` |
+| setup at TT and FF, shift mode | slack at least 0 | +107.5 ps at TT, +156.3 ps at FF; shift +2.56 ns at SS (`scan_en` at a clock gate) | +107.6 ps at TT, +156.6 ps at FF; shift +2.56 ns at SS | `slack` |
+| hold at SS, TT and FF, func and shift, 8 ps uncertainty | slack at least 0 | +8.6 ps at SS, +10.9 ps at TT, +7.7 ps at FF | +8.6 ps at SS, +11.0 ps at TT, +8.0 ps at FF | `slack` |
+| full fan-out rate, four lanes | at most 5 cycles per event | 4.502 random mix, 4.501 shared drop-copy session, 4.509 self-match | the same on the B bench | `bench`, `test=workload` |
+| report latency, idle, rated and chained sessions | at most 11 cycles | 10 idle, 10 rated, 10 chained; 11 with the buy report dropped (run 041) | the same | `bench`, goals |
 | die area | at most 44,000 um2 | 43,958 um2 (165.456 x 265.68 um) | the same | goals |
-| utilization, final routed database | 52% within one point | 52.1% | 52.1% | `make own-checks` |
-| placed cells | about 50,000 | 77,250 (open, `signoff/pending`; planned size in the specification's section Size) | 77,250 | `placement`, `make size-breakdown` |
-| SLVT share | at most 28% of cells | 1.9% (1,447 cells; LVT 7.5%) | 1.9% | own checks |
-| spare cells | at least 2% of cell area, 25 um reach | 2.57%, every core point within 24.0 um | 31 of the spares re-tied | own checks |
-| register clock-pin slew | 60 ps at TT | 59.8 ps | 59.8 ps | `clocks` |
-| port-register skew | 5% of the period (44.4 ps) at every corner | 39.2 ps at SS | 39.2 ps at SS | `clocks` |
+| utilization, final routed database | 52% within one point | 51.8% | 51.8% | `make own-checks` |
+| placed cells | about 50,000 | 76,738 (open, `signoff/pending`; planned size in the specification's section Size) | 76,738 | `placement`, `make size-breakdown` |
+| SLVT share | at most 28% of cells | 1.8% (1,401 cells; LVT 7.8%) | 1.8% | own checks |
+| spare cells | at least 2% of cell area, 25 um reach | 2.59%, every core point within 24.0 um | 32 of the spares re-tied | own checks |
+| register clock-pin slew | 60 ps at TT | 55.7 ps | 55.7 ps | `clocks` |
+| port-register skew | 5% of the period (44.4 ps) at every corner | 35.3 ps at SS | 35.3 ps at SS | `clocks` |
 | slew, capacitance, port buffers | Liberty limits, a buffer at every switching port | no pin over at any corner or mode; every port buffered | the same | `electrical` |
-| static IR drop at the workload's power, 2 mW a SRAM | at most 2.5% per rail | 2.15% at 104.0 mW (estimate: typical SRAM views) | 2.15% at 104.0 mW (estimate) | `power`, `ir` |
+| static IR drop at the workload's power, 2 mW a SRAM | at most 2.5% per rail | 2.10% on VDD, 1.42% on VSS at 103.0 mW (estimate: typical SRAM views) | the same (estimate) | `power`, `ir` |
 | DRC | no class beyond a stock block's | no marker in a judged rule | no marker in a judged rule | `drc` |
-| LVS, routing | no open or short, no router marker | pass, 918,361 um of wire | pass, 918,855 um | `lvs`, `routing` |
+| LVS, routing | no open or short, no router marker | pass, 921,955 um of wire | pass, 922,617 um | `lvs`, `routing` |
 | gate-level simulation | every bench run on the synthesized and final netlists | 24 of 24 | 24 of 24 on the B bench | `gatesim` |
 | equivalence | final netlist equals the synthesized one | pass | pass against the B RTL's synthesis | `equiv`, `rtl` |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% of lines and branches; every drawn mutant killed | the same on the B RTL | `coverage`, `mutants` |
 | scan shift | every chain shifts | all 16 chains shift without a mismatch | the same, with the flag flop in a chain | `make scan-shift` |
 | four-state reset simulation | no control output unknown after reset | pass on the synthesized and the final netlist | pass on the final netlist | `make reset-x` |
-| metal-only respin | no cell added, removed, resized or moved; each change within 30 gates | | 0 added, removed, resized, moved; 60 nets routed again | `frozen`, goals, `flow/b0_eco.tcl` |
+| metal-only respin | no cell added, removed, resized or moved; each change within 30 gates | | 0 added, removed, resized, moved; 60 nets routed again and one A0 net | `frozen`, goals, `flow/b0_eco.tcl` |
 | layout XOR of A0 and B0 | empty on front-end and in-cell layers | | all layers identical | `make b0-xor` |
 
-The route repeats at a fixed thread count on one machine, but not across machines. Release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029). On this machine, run 039's global and detailed route databases are byte-identical to those of runs 034 and 038 (commits `84f052d` and `c7d1cf8`, same stage inputs, ten threads), and so is its final database to run 038's. The room that run 039 leaves for a different route on the targets near their limits:
+The route repeats at a fixed thread count on one machine, but not across machines. Release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029). The room that run 042 leaves for a different route on the targets near their limits:
 
-| target | limit | run 039 | room |
+| target | limit | run 042 | room |
 |---|---|---|---|
-| utilization | 52% within one point | 52.1% (A0 and B0) | 0.9 point up, 1.1 down; run 029's other route moved release 1.0 by 0.02 points |
-| port skew at SS | 44.4 ps | 39.2 ps (A0 and B0) | 5.2 ps; run 029's other route moved release 1.0 by 3.5 ps |
-| hold at FF | slack 0 | +7.4 ps (A0 and B0) | 7.4 ps; run 029's other route moved release 1.0 by 0.5 ps |
-| clock slew at TT | 60 ps | 59.8 ps | 0.2 ps: a different clock tree can cross it |
-| B0 wrap loops, setup at SS | slack 0 | +46.1 ps and more (flow's extracted timing) | about 46 ps |
+| utilization | 52% within one point | 51.8% (A0 and B0) | 0.8 point down, 1.2 up; run 029's other route moved release 1.0 by 0.02 points |
+| port skew at SS | 44.4 ps | 35.3 ps (A0 and B0) | 9.1 ps; run 029's other route moved release 1.0 by 3.5 ps |
+| hold at FF | slack 0 | +7.7 ps (A0), +8.0 ps (B0) | 7.7 ps; run 029's other route moved release 1.0 by 0.5 ps |
+| clock slew at TT | 60 ps | 55.7 ps | 4.3 ps, of which the final stage keeps 5 ps below the limit where a faster flavour exists |
+| setup at SS | slack 0 | +10.5 ps (A0), +11.6 ps (B0) | about 10 ps |
 
-Release 1.0 is commit `c356054` (run 027, `runs/027_release.rst`), signed off and released for both revisions.
+Release 1.1 is commit `4d1286f` (tag `release-1.1`, run 039, `runs/039_release_1_1.rst`), and release 1.0 is commit `c356054` (run 027, `runs/027_release.rst`), each signed off and released for both revisions on the RTL of its time.
 
 Open, each with its cause in `runs/` or `signoff/pending`:
 
-- the placed-cell count against the requirements' estimate of about 50,000 (77,250; the specification's section Size gives the corrected planned size);
-- the clock slew at TT has 0.2 ps of room (59.8 ps against 60), so another machine's clock tree may cross it;
-- the ECO's route still stops on SDFHx1 data and scan pins that its wiring reaches away from their access points (four stops in run 039, each 7 to 29 minutes, about half of the run's time), and the cause in the router is not settled (`runs/033_eco_pin_access.rst`);
-- the ECO's first route loses about 60 ps of setup at SS against its repair's estimate on the far-load buffers, which its second pass recovers (runs 034 and 038);
+- the placed-cell count against the requirements' estimate of about 50,000 (76,738; the specification's section Size gives the corrected planned size);
+- the report latency is shown on an idle block and on the testbench's named streams only, not derived for every stream without bank conflicts (`report-latency`);
+- three and five lanes miss their rates and are not offered (run 041);
+- release 1.2 has no SIGNOFF PASS and no `--release` verdict: run 042's release run was cut off with its machine, and `runs/signoff.csv` is not yet renewed for it;
+- the layout of `c64aa5a` was not built from an empty `build/` as one chain: run 042's stages up to the ECO are run 040's, from a clean checkout with byte-identical inputs, and the flow repeated to the byte at ten threads in runs 034, 038 and 039, but not across machines (run 029);
+- the ECO's route stopped on SDFHx1 pins without access in runs 034 to 039 (`runs/033_eco_pin_access.rst`); run 040's routes ran in one attempt each, and the cause in the router is not settled;
+- the ECO's first route loses setup at SS against its repair's estimate, which its second pass recovers (-12.9 ps after the first route and +9.4 ps after the second in run 040);
 - one mutant in `erg_expand.sv` that no start state used by the sign-off command can show (`runs/rtl_freeze.rst`);
-- the static drop rests on the typical-only SRAM views and is an estimate (2.15%, against 2.5%);
-- run 037's scratch ECO route was stopped, so that trial's routed setup was not measured.
+- the static drop rests on the typical-only SRAM views and is an estimate (2.10% on VDD, against 2.5%).
 
 ## Tools
 
