@@ -61,7 +61,7 @@ The die is 165.456 um wide and 265.68 um tall (43,958 um2, width to height 1:1.6
 Power
 -----
 
-The supplies are VDD and VSS, joined on the block's M9 straps (1.6 um wide, 10.8 um pitch), which the top level's grid must reach over their whole length. The block's own grid runs M1 and M2 rails, M5 straps and an M8 and M9 mesh. The static drop inside the block, fed over its M9 pins at the workload's power of 103.0 mW with 2 mW for each SRAM, is given below (run 042, release 1.2). The limit of 2.5% covers the block and the top level together, because their drops add, so the top level's grid may drop at most the remainder at the block's pins. The SRAM power is the specification's assumption and the SRAM timing views are typical only, so these figures are estimates.
+The supplies are VDD and VSS, joined on the block's M9 straps (1.6 um wide, 10.8 um pitch), which the top level's grid must reach over their whole length. The block's own grid runs M1 and M2 rails, M5 straps and an M8 and M9 mesh. The static drop inside the block, fed over its M9 pins at the workload's power of 103.0 mW with 2 mW for each SRAM, is given below (runs 042 and 043, release 1.2). The limit of 2.5% covers the block and the top level together, because their drops add, so the top level's grid may drop at most the remainder at the block's pins. The SRAM power is the specification's assumption and the SRAM timing views are typical only, so these figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ Clocks and resets
      - 
      - asserted asynchronously, released synchronously inside the block
 
-Each clock must be driven by a buffer no weaker than ``BUFx2_ASAP7_75t_R``. The mean clock arrival at the block's ``clk_core`` registers is 388 ps at SS, 272 ps at TT and 209 ps at FF, and at the ``clk_reg`` registers 118, 81 and 61 ps (A0 and B0, run 042). Both resets must be held low with both clocks running for their minimum lengths at power-up, followed by the power-up sequence of the interface specification.
+Each clock must be driven by a buffer no weaker than ``BUFx2_ASAP7_75t_R``. The mean clock arrival at the block's ``clk_core`` registers is 388 ps at SS, 272 ps at TT and 209 ps at FF, and at the ``clk_reg`` registers 118, 81 and 61 ps (A0 and B0, runs 042 and 043). Both resets must be held low with both clocks running for their minimum lengths at power-up, followed by the power-up sequence of the interface specification.
 
 Port budgets
 ------------
@@ -149,7 +149,7 @@ Full scan with 16 chains: chains 0 to 14 hold the ``clk_core`` registers and cha
 B0 stepping
 -----------
 
-B0 is a metal-only respin of A0. Every cell, filler and tap has A0's master, place and orientation, and the pins, outline and power grid are unchanged, so the LEF of B0 equals A0's. The front-end and in-cell layers of the two GDS files must be identical, and ``make b0-xor`` compares them. In run 022 they differed on M1 by 58 shapes of via enclosure; since then B0's touched nets are routed with A0's pin landings kept where they reach past a pin, and in run 042, the release run of release 1.2, the two files were identical on every layer compared.
+B0 is a metal-only respin of A0. Every cell, filler and tap has A0's master, place and orientation, and the pins, outline and power grid are unchanged, so the LEF of B0 equals A0's. The front-end and in-cell layers of the two GDS files must be identical, and ``make b0-xor`` compares them. In run 022 they differed on M1 by 58 shapes of via enclosure; since then B0's touched nets are routed with A0's pin landings kept where they reach past a pin, and in runs 042 and 043, the latter the release run of release 1.2, the two files were identical on every layer compared.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +167,7 @@ B0 is a metal-only respin of A0. Every cell, filler and tap has A0's master, pla
      - reads 0
      - ``DEAD_SUBSCRIPTION``, set when a drop copy is dropped because its session is disabled, cleared by writing one or by a core reset, a set in the cycle of a clear winning
 
-B0's logic differs from A0's only in the four sequence loops and the status register. Its timing also moves by a few picoseconds elsewhere, where rerouted nets changed the neighbours' coupling. In run 042 the worst setup slack at SS is +11.6 ps in B0 and +10.5 ps in A0, both on ``eg3_ready`` into ``u_egress.g_port[3].g_active.read_copy[1]_reg``, and the worst output setup slack at SS is +21.0 ps in B0 against +22.1 ps in A0, both at ``eg0_data[194]``. Hold at FF is +8.0 ps in B0 and +7.7 ps in A0. In the flow's timing on B0's extracted parasitics, sequence loop 0's carry into bit 31 keeps +31.5 ps at SS and the STATUS read path +101.8 ps. In run 042, on the build of commit ``1488c81``, every check of the sign-off command passed on both revisions but for four rows of ``signoff/pending`` that had nothing under them, since removed; its release bars were not read, so release 1.2 is not yet signed off. The layout XOR of the two revisions was empty in that run.
+B0's logic differs from A0's only in the four sequence loops and the status register. Its timing also moves by a few picoseconds elsewhere, where rerouted nets changed the neighbours' coupling. In runs 042 and 043 the worst setup slack at SS is +11.6 ps in B0 and +10.5 ps in A0, both on ``eg3_ready`` into ``u_egress.g_port[3].g_active.read_copy[1]_reg``, and the worst output setup slack at SS is +21.0 ps in B0 against +22.1 ps in A0, both at ``eg0_data[194]``. Hold at FF is +8.0 ps in B0 and +7.7 ps in A0. In the flow's timing on B0's extracted parasitics, sequence loop 0's carry into bit 31 keeps +31.5 ps at SS and the STATUS read path +101.8 ps. Both revisions passed the sign-off command and its release bars in run 043, a clean-checkout ``make signoff`` of commit ``c64aa5a``, which is release 1.2; the layout XOR of the two revisions was empty in that run.
 
 What was run
 ------------

@@ -441,9 +441,9 @@ The requirements estimate about 50,000 placed cells, 24,000 of them in the build
      - 13,671
      -
 
-``make size-breakdown`` gives these figures from the final database (``scripts/size_breakdown.py``). Registers, clock gates and macros are assigned by their hierarchical names. A cell without a unit in its name takes the unit that most of its loads have, nearest first, or the unit of its drivers where no load has one, so logic between two units is counted with the unit whose registers it feeds. Hold buffers are classed by the endpoint at the end of their chain, as the clock tree stage reports them, and the ECO's hold and repair buffers are told apart by the ECO's input database. The script fails if more than 1 in 2,000 placed cells are left without a unit. The release 1.1 changes remove 224 registers of the start masks and most of the hold buffers (runs 028 and 030). Release 1.1's A0 (run 038, whose clean run signs A0 off) places 77,250 cells, 4,535 fewer than release 1.0, and fills 52.1% of the core. The units' own logic is 63,170 cells. The hold buffers of the clock tree stage and the ECO together fall from 5,266 to 1,228. Release 1.2's A0 (run 042) places 76,738 cells at 51.8% of the core, of which 63,250 are the units' own logic and 902 hold buffers.
+``make size-breakdown`` gives these figures from the final database (``scripts/size_breakdown.py``). Registers, clock gates and macros are assigned by their hierarchical names. A cell without a unit in its name takes the unit that most of its loads have, nearest first, or the unit of its drivers where no load has one, so logic between two units is counted with the unit whose registers it feeds. Hold buffers are classed by the endpoint at the end of their chain, as the clock tree stage reports them, and the ECO's hold and repair buffers are told apart by the ECO's input database. The script fails if more than 1 in 2,000 placed cells are left without a unit. The release 1.1 changes remove 224 registers of the start masks and most of the hold buffers (runs 028 and 030). Release 1.1's A0 (run 038, whose clean run signs A0 off) places 77,250 cells, 4,535 fewer than release 1.0, and fills 52.1% of the core. The units' own logic is 63,170 cells. The hold buffers of the clock tree stage and the ECO together fall from 5,266 to 1,228. Release 1.2's A0 (runs 042 and 043) places 76,738 cells at 51.8% of the core, of which 63,250 are the units' own logic and 902 hold buffers.
 
-.. list-table:: Placed cells of release 1.2 (run 042)
+.. list-table:: Placed cells of release 1.2 (runs 042 and 043)
    :header-rows: 1
 
    * - part

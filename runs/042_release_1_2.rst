@@ -85,4 +85,4 @@ Routed signal and clock wires of A0's final database.
 Not run
 -------
 
-The release bars: the run was cut off before its verdicts. The chain from an empty ``build/`` to this layout was not run as one: its stages up to the ECO are run 040's. The flow repeated to the byte at ten threads on this machine in runs 034, 038 and 039, but not across machines (run 029).
+The release bars: the run was cut off before its verdicts. The chain from an empty ``build/`` to this layout was not run as one: its stages up to the ECO are run 040's. The flow repeated to the byte at ten threads on this machine in runs 034, 038 and 039, but not across machines (run 029). Run 043 then ran that chain from an empty ``build/`` on a clean checkout of ``c64aa5a``, on the machine that replaced this one, and gave every figure of this run.

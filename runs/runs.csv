@@ -41,3 +41,4 @@ run,name,rtl,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,placed_cells,note
 040,four_faults_layout,f1cf6a3 (clean checkout; make signoff THREADS=10 SIGNOFF_RECORD=--record),A0 and B0 to sign-off,+11.3 at SS (A0 and B0),0,+8.0 (A0 and B0),0,1 router marker in B0 (M2 min area at a held landing),13171,not counted,A0 SIGNOFF FAIL on clocks (slew 64.6 ps at TT); B0 SIGNOFF FAIL on clocks routing drc; exit 2 after 326 min
 041,bench_faults,a4a6634 (make tb-sim; b0-tb-sim; tb-lanes3; tb-lanes5; ci-flow),bench and constraint checks,not timed,not timed,not timed,not routed,not run,not placed,not counted,new checks fail on release 1.1 RTL and pass now; 3 lanes 6.007 and 5 lanes 5.273 cycles per event
 042,release_1_2_candidate,1488c81 (make signoff THREADS=10 SIGNOFF_RECORD=--record in run 040 build from the final stage on; then c64aa5a and make signoff-release),A0 and B0 final stage to sign-off and --release,+10.5 at SS (A0); +11.6 (B0),0,+7.7 at FF (A0); +8.0 (B0),0,0 router violations (A0 and B0),13171,76738,Release 1.2: clock slew 55.7 ps at TT after 19 leaf clock-gate swaps; B0 landing grown at one held VIA12; XOR identical; own scripts pass; make signoff exit 2 on four stale pending rows only; make signoff-release cut off when the machine was replaced (no verdict read); record not renewed
+043,release_1_2_clean,c64aa5a (clean checkout; make signoff THREADS=10 SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record; then make signoff-release SIGNOFF_THREADS=7),A0 and B0 from an empty build folder to sign-off and --release,+10.5 at SS (A0); +11.6 (B0),0,+7.7 at FF (A0); +8.0 (B0),0,0 router violations (A0 and B0),13171,76738,Release 1.2: A0 SIGNOFF PASS (27) and B0 (28); --release PASS for A0 (28) and B0 (29) with record 24 of 24; XOR identical; own scripts pass; exit 0 after 307 min; every figure equals run 042's

@@ -10,15 +10,18 @@ The ports, registers and message format are given in the Interface document, the
 
 ## Status
 
-Commit `c64aa5a` is the candidate for release 1.2. It mends four faults of release 1.1: a clear that met a core reset erased its loss report, the first report was sent after 12 cycles when the buy report was dropped, `in_ready` took a beat at the core reset's first edge, and shift-mode timing left out every register behind a clock gate. The bench checks that fail on release 1.1's RTL and constraints and pass on the mended ones are in run 041 (`runs/041_bench_faults.rst`).
+Release 1.2 is commit `c64aa5a` (tag `release-1.2`). It mends four faults of release 1.1: a clear that met a core reset erased its loss report, the first report was sent after 12 cycles when the buy report was dropped, `in_ready` took a beat at the core reset's first edge, and shift-mode timing left out every register behind a clock gate. The bench checks that fail on release 1.1's RTL and constraints and pass on the mended ones are in run 041 (`runs/041_bench_faults.rst`).
 
-Run 042 (`runs/042_release_1_2.rst`) is `make signoff THREADS=10 SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record` of commit `1488c81`. It ran in the build folder of run 040, a clean-checkout `make signoff` of `f1cf6a3` with an empty `build/` and an empty `HOME` that failed on the clock slew and one B0 landing (`runs/040_four_faults_layout.rst`). The stages from synthesis to the ECO kept run 040's databases, because their inputs are byte-identical in the two commits, and make ran the final stage, the GDS, B0, the views, both sign-off runs and every own script again. `make signoff` exited with status 2 after 138 minutes, only because the four rows that run 040 had left in `signoff/pending` no longer had anything under them; every check under them passed. The rows were removed in `c64aa5a`. `make signoff-release` was started on the same build, but the machine was replaced before it ended, its build folder with it, and its verdicts were not read. The verdicts of `make signoff`:
+Run 043 (`runs/043_release_1_2_clean.rst`) is one `make signoff THREADS=10 SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record` on a clean checkout of `c64aa5a` with an empty `build/`, not stopped or resumed, followed by `make signoff-release SIGNOFF_THREADS=7` on the same build. `make signoff` exited with status 0 after 307 minutes. The four verdicts:
 
-    SIGNOFF FAIL erg (not signed off): 26 passed; failed: clocks
-    SIGNOFF FAIL erg_b0 (not signed off): 25 passed; failed: routing, drc, clocks
-    fail pending/slew/func/TT: nothing fails under the pending row erg:clocks:slew/func/TT: remove the row
+    SIGNOFF PASS erg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS erg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults      (--release)
+    SIGNOFF PASS erg_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS erg_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults              (--release)
 
-Release 1.2 is therefore not signed off: no run has yet given SIGNOFF PASS with the pending list of `c64aa5a`, and `runs/signoff.csv` still holds run 039's record. `make signoff` passed every own script on A0 and B0 (target checks, scan shift, four-state reset simulation, size breakdown, each with its bad input) and the layout XOR of A0 and B0 (`XOR PASS: every front-end and in-cell layer is identical`). The ECO scripts and patches of release 1.1 are all still used by this flow, so none is kept outside the build.
+Both revisions are signed off and released by the sign-off command; the `--release` runs held the figures to `runs/signoff.csv` (`record`, 24 of 24 items on each), and `make signoff-release` exited with status 0 after 48 minutes.
+
+`make signoff` passed every own script on A0 and B0 (target checks, scan shift, four-state reset simulation, size breakdown, each with its bad input) and the layout XOR of A0 and B0 (`XOR PASS: every front-end and in-cell layer is identical`). `runs/signoff.csv` holds the figures of that run's `--record`. Run 043 gave every figure of run 042 (`runs/042_release_1_2.rst`), which ran the final stage, B0 and sign-off of the same flow on run 040's databases on the machine before, to the last digit printed. The ECO scripts and patches of release 1.1 are all still used by this flow, so none is kept outside the build.
 
 What release 1.2 changes against release 1.1 (run 039):
 - RTL (`ca5462b`): `erg_ctrl` keeps a flag from a core reset until a performed `STATUS` read, and while it is set `CLEAR_LOST` and `STATUS` writes leave the loss report alone. Dispatch takes reports ahead of drop copies. `in_ready` is masked by the synchronized core reset. The B RTL patch carries the same changes.
@@ -28,9 +31,9 @@ What release 1.2 changes against release 1.1 (run 039):
 - B0 (`263b62d`, `1488c81`): the landing route grows a held landing's M2 to a 38 nm bar where the router's checker finds a minimum-area shape there.
 - Size: 76,738 placed cells against 77,250, 51.8% utilization against 52.1%.
 
-Each figure below is run 042's unless the cell names another run.
+Each figure below is run 043's, and run 042's alike, unless the cell names another run.
 
-| target | limit | A0 (run 042) | B0 (run 042) | source |
+| target | limit | A0 (run 043) | B0 (run 043) | source |
 |---|---|---|---|---|
 | clk_core setup at SS, 5% OCV, 25 ps uncertainty | slack at least 0 | +10.5 ps (`eg3_ready` to `u_egress.g_port[3].g_active.read_copy[1]_reg`) | +11.6 ps, the same endpoint; wrap loops +31.5 ps and more | `slack` |
 | setup at TT and FF, shift mode | slack at least 0 | +107.5 ps at TT, +156.3 ps at FF; shift +2.56 ns at SS (`scan_en` at a clock gate) | +107.6 ps at TT, +156.6 ps at FF; shift +2.56 ns at SS | `slack` |
@@ -56,9 +59,9 @@ Each figure below is run 042's unless the cell names another run.
 | metal-only respin | no cell added, removed, resized or moved; each change within 30 gates | | 0 added, removed, resized, moved; 60 nets routed again and one A0 net | `frozen`, goals, `flow/b0_eco.tcl` |
 | layout XOR of A0 and B0 | empty on front-end and in-cell layers | | all layers identical | `make b0-xor` |
 
-The route repeats at a fixed thread count on one machine, but not across machines. Release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029). The room that run 042 leaves for a different route on the targets near their limits:
+At a fixed thread count the route repeated run 042's figures in run 043 on another machine, but it has not always repeated across machines: release 1.0 rebuilt on another machine routed differently and failed the utilization target at 53.006% (run 029). The room that run 043 leaves for a different route on the targets near their limits:
 
-| target | limit | run 042 | room |
+| target | limit | run 043 | room |
 |---|---|---|---|
 | utilization | 52% within one point | 51.8% (A0 and B0) | 0.8 point down, 1.2 up; run 029's other route moved release 1.0 by 0.02 points |
 | port skew at SS | 44.4 ps | 35.3 ps (A0 and B0) | 9.1 ps; run 029's other route moved release 1.0 by 3.5 ps |
@@ -73,12 +76,11 @@ Open, each with its cause in `runs/` or `signoff/pending`:
 - the placed-cell count against the requirements' estimate of about 50,000 (76,738; the specification's section Size gives the corrected planned size);
 - the report latency is shown on an idle block and on the testbench's named streams only, not derived for every stream without bank conflicts (`report-latency`);
 - three and five lanes miss their rates and are not offered (run 041);
-- release 1.2 has no SIGNOFF PASS and no `--release` verdict: run 042's release run was cut off with its machine, and `runs/signoff.csv` is not yet renewed for it;
-- the layout of `c64aa5a` was not built from an empty `build/` as one chain: run 042's stages up to the ECO are run 040's, from a clean checkout with byte-identical inputs, and the flow repeated to the byte at ten threads in runs 034, 038 and 039, but not across machines (run 029);
-- the ECO's route stopped on SDFHx1 pins without access in runs 034 to 039 (`runs/033_eco_pin_access.rst`); run 040's routes ran in one attempt each, and the cause in the router is not settled;
+- the ECO's route stopped on SDFHx1 pins without access in runs 034 to 039 (`runs/033_eco_pin_access.rst`); the routes of runs 040 and 043 ran in one attempt each, and the cause in the router is not settled;
 - the ECO's first route loses setup at SS against its repair's estimate, which its second pass recovers (-12.9 ps after the first route and +9.4 ps after the second in run 040);
 - one mutant in `erg_expand.sv` that no start state used by the sign-off command can show (`runs/rtl_freeze.rst`);
 - the static drop rests on the typical-only SRAM views and is an estimate (2.10% on VDD, against 2.5%).
+- B0's own final timing report in the flow reads -7.6 ps on `eg3_ready`, because that session reads the SDC, which picks the port budget's reference register, before the extracted parasitics; the sign-off command reads +11.6 ps on that path (`runs/042_release_1_2.rst`).
 
 ## Tools
 
